@@ -1,0 +1,216 @@
+jacaranda-rdch interface
+========================
+
+This document gives what you see at the ports and registers of both levels,
+fully enough to verify the design from it. The arithmetic of the datapath and
+the deskew rules are in the plan, which this document does not repeat.
+
+Top ports
+---------
+
+All buses are little-endian (bit 0 is the least significant). A signal named
+with ``N`` exists once for each partition, N = 0 to 3.
+
+=================== ===== ====== ========== ===============================================
+port                dir   width  clock      function
+=================== ===== ====== ========== ===============================================
+adc_clkN            in    1      (clock)    converter clock of partition N, 135 MHz at most
+adc_rst_nN          in    1      async      converter reset of partition N, active low
+adc_dataN           in    64     adc_clkN   one sample of each of tracks 8N to 8N+7, byte t is track 8N+t
+clk_core            in    1      (clock)    core clock, 1.125 GHz
+core_rst_n          in    1      async      core reset, active low
+aclk                in    1      (clock)    AXI4-Lite clock, 562.5 MHz, 2:1 with clk_core
+aresetn             in    1      async      AXI4-Lite reset, active low
+s_axi_awvalid       in    1      aclk       write address valid
+s_axi_awready       out   1      aclk       write address ready
+s_axi_awaddr        in    12     aclk       write byte address
+s_axi_wvalid        in    1      aclk       write data valid
+s_axi_wready        out   1      aclk       write data ready
+s_axi_wdata         in    32     aclk       write data
+s_axi_wstrb         in    4      aclk       byte strobes
+s_axi_bvalid        out   1      aclk       write response valid
+s_axi_bready        in    1      aclk       write response ready
+s_axi_bresp         out   2      aclk       OKAY (0) or SLVERR (2)
+s_axi_arvalid       in    1      aclk       read address valid
+s_axi_arready       out   1      aclk       read address ready
+s_axi_araddr        in    12     aclk       read byte address
+s_axi_rvalid        out   1      aclk       read data valid
+s_axi_rready        in    1      aclk       read data ready
+s_axi_rdata         out   32     aclk       read data
+s_axi_rresp         out   2      aclk       OKAY (0) or SLVERR (2)
+fmt_clk             in    1      (clock)    detector clock, 625 MHz
+fmt_rst_n           in    1      async      detector-side reset, active low
+det_data            out   256    fmt_clk    one deskewed row, bits 8T+7:8T are track T
+det_valid           out   1      fmt_clk    row valid
+det_ready           in    1      fmt_clk    detector takes the row
+scan_en             in    1      (static)   scan shift enable
+test_mode           in    1      (static)   test mode, forces clock gates on
+scan_in             in    24     (scan)     chain inputs
+scan_out            out   24     (scan)     chain outputs
+=================== ===== ====== ========== ===============================================
+
+The sample ports sit on the north edge above their partition. Everything else
+leaves on the south edge, with ``det_data[64N+63:64N]`` below column N and the
+core clock and reset at the centre.
+
+The ``det_`` port is a valid/ready stream. A row is transferred on a
+``fmt_clk`` edge with ``det_valid`` and ``det_ready`` both high, and
+``det_data`` is stable while ``det_valid`` is high and ``det_ready`` low. The
+first row after a restart of the row numbering is simply the next row, and
+rows always come in row order.
+
+The AXI4-Lite slave has no PROT signals. It serves one access at a time. A
+write is accepted when both its address and its data have arrived, in either
+order, and answered on B. When a complete write and a read are pending in the
+same cycle, the write is served first. Byte strobes apply to every writable
+register and to the coefficient window. An unmapped address reads 0 and
+ignores writes, with OKAY.
+
+Partition ports
+---------------
+
+Each port is registered inside the partition. ``core_rst_n`` of the partition
+is a synchronous reset, already synchronized by the top.
+
+================== ===== ====== ======== ================================================
+port               dir   width  clock    function
+================== ===== ====== ======== ================================================
+adc_clk            in    1      (clock)  converter clock
+adc_rst_n          in    1      async    converter reset, active low
+adc_data           in    64     adc_clk  samples, byte t is track t
+clk_core           in    1      (clock)  core clock
+core_rst_n         in    1      clk_core registered core reset, active low
+eq_valid           out   1      clk_core one equalized sample this cycle
+eq_track           out   3      clk_core its track
+eq_data            out   8      clk_core its value, ``sat8(y_g)``
+vel_group_freq     out   20     clk_core group frequency ``F``
+vel_group_skew     out   16     clk_core group skew rate ``R``
+vel_head_freq      in    20     clk_core head frequency, used for ``Fsel``
+vel_head_skew      in    16     clk_core head skew rate, used for ``Rsel``
+coef_req_valid     in    1      clk_core one-cycle request; at most one outstanding
+coef_req_write     in    1      clk_core 1 load, 0 read
+coef_req_track     in    3      clk_core track
+coef_req_tap       in    4      clk_core tap, below ``EQ_TAPS``
+coef_req_data      in    16     clk_core coefficient to load
+coef_resp_valid    out   1      clk_core one-cycle response
+coef_resp_error    out   1      clk_core converter side in reset, nothing done
+coef_resp_data     out   16     clk_core coefficient read
+cfg_enable         in    4      clk_core loop, LMS, gain control, velocity feedback (bits 0 to 3)
+cfg_kp, cfg_ki     in    5      clk_core loop filter shifts
+cfg_ks, cfg_kr     in    5      clk_core
+cfg_ko             in    5      clk_core
+cfg_lms_shift      in    5      clk_core
+cfg_agc_shift      in    5      clk_core
+cfg_target         in    8      clk_core target level ``A``
+sts_lock           out   1      clk_core lock flag
+sts_adc_reset      out   1      clk_core converter side in reset or in its reset exchange
+sts_lost_words     out   16     clk_core lost converter words, saturating
+scan_en            in    1      (static) scan shift enable
+test_mode          in    1      (static) test mode
+scan_in            in    5      (scan)   chains 0 to 3 on clk_core, 4 on adc_clk
+scan_out           out   5      (scan)   chain outputs
+================== ===== ====== ======== ================================================
+
+Registers
+---------
+
+Offsets are byte addresses on the AXI4-Lite port. Unlisted bits read 0.
+
+====== ================ ====== ============ =====================================================
+offset name             access reset        fields
+====== ================ ====== ============ =====================================================
+0x000  ID               RO     0x52444331   design identifier
+0x004  CONTROL          RW     0x0          [0] loop, [1] LMS, [2] gain control, [3] velocity feedback
+0x008  LOOP_SHIFT       RW     see below    [4:0] kp, [12:8] ki, [20:16] ks, [28:24] kr
+0x00C  STEP             RW     see below    [4:0] ko, [12:8] lms_shift, [20:16] agc_shift, [31:24] target A
+0x010  TRACK_ENABLE     RW     0x0          bit T enables track T in the deskew
+0x014  TURN             RW     0x0          write: [0] start a turnaround, [1] load only; read: [0] busy,
+                                            [1] direction (0 forward), [7:4] groups skipped by the last one
+0x018  GROUP_STATUS     RO/W1C 0x0          byte N: [0] lock, [1] converter in reset, [2] alignment lost
+                                            (sticky, write 1 to clear)
+0x01C  LEVEL            RO     0x0          [15:0] write level WL
+0x020  REBASE           RO     0x0          [15:0] B, [31:16] the row WL at which the last restart took effect
+0x024  ROWS_DROPPED     RO     0x0          rows dropped by overflow, saturating
+0x028  HEAD_FREQ        RO     0x0          head frequency, sign-extended
+0x02C  HEAD_SKEW        RO     0x0          head skew rate, sign-extended
+0x030  LOST_WORDS_N     RO     0x0          at 0x030 + 4N: [15:0] lost converter words of partition N
+0x040  GROUP_FREQ_N     RO     0x0          at 0x040 + 4N: group frequency F, sign-extended
+0x050  GROUP_SKEW_N     RO     0x0          at 0x050 + 4N: group skew rate R, sign-extended
+0x080  TRACK_OFFSET_T   RW     0x0          at 0x080 + 4T: [7:0] row offset of track T
+0x100  TRACK_JOIN_T     RO     0x0          at 0x100 + 4T: [15:0] join row, [16] joined
+0x800  COEF             RW     (SRAM)       coefficient window, 0x800 to 0xFFF
+====== ================ ====== ============ =====================================================
+
+The reset values of LOOP_SHIFT and STEP are the loop gains chosen in the
+reference model:
+
+========= ===== ==========================================
+field     reset meaning
+========= ===== ==========================================
+kp        4     phase gain shift
+ki        10    frequency gain shift
+ks        8     skew gain shift
+kr        14    skew rate gain shift
+ko        9     track offset gain shift
+lms_shift 14    LMS step shift
+agc_shift 6     gain control step shift
+target A  64    PR4 level
+========= ===== ==========================================
+
+In the coefficient window, byte address ``0x800 + 8w + 4h`` reaches half ``h``
+(bits ``32h+31:32h``) of SRAM word ``w``, and word ``w = {dir, T, tap[3:2]}``
+holds tap ``k`` of track ``T`` for direction ``dir`` in bits
+``16(k mod 4)+15:16(k mod 4)``.
+
+Writing TRACK_OFFSET_T or clearing bit T of TRACK_ENABLE makes track T leave
+the level. GROUP_STATUS, LEVEL, REBASE, ROWS_DROPPED, HEAD_*, LOST_WORDS_N,
+GROUP_* and TRACK_JOIN_T read core-side values, which are timed into ``aclk``
+as one synchronous pair.
+
+Where requests meet
+-------------------
+
+==================================================== =========================================================
+requests                                             outcome
+==================================================== =========================================================
+AXI window access during a turnaround                the access waits until the turnaround has ended
+turnaround start during an AXI window access         the turnaround starts after the access has ended
+LMS update and a load of one coefficient             the load wins and the track's in-flight updates are dropped
+LMS update and a read of one coefficient             the read returns the value after that stage's update
+deskew write and read of one row                     cannot meet: a row is read only below WL and written only
+                                                     while free
+AXI write to a register the core is using            takes effect in one core cycle, order free; an offset or
+                                                     enable change makes the track rejoin
+AXI read and write pending together                  the write is served first
+overflow and a restart                               a restart never starts before the buffer has drained
+==================================================== =========================================================
+
+Resets
+------
+
+Each reset can be asserted alone at any time. No port accepts a transfer
+while the logic behind it is in reset or in its reset exchange, and an access
+in the first cycle after a reset ends waits until the exchange is over.
+
+============ ==============================================================================
+reset        effect
+============ ==============================================================================
+core_rst_n   Every core register of both levels returns to its reset value, which clears
+             loops, coefficients, counts, levels, B and the dropped-row count. The SRAMs keep
+             their contents. Each converter side and the detector side hold their crossings
+             cleared through the exchange, so no stale word or row appears. Words lost on the
+             converter side are counted. AXI accepts no transfer, and an access to the
+             coefficient store already accepted ends with SLVERR. Configuration registers
+             keep their values.
+aresetn      The AXI registers return to their reset values, so every track is disabled and
+             the deskew level holds. The core side drops any AXI access in flight and its
+             completion, and the slave accepts no transfer until the exchange is over. A
+             turnaround already running completes.
+adc_rst_nN   The converter side of partition N clears and its FIFO accepts no word through
+             the exchange. Partition N stops, reports ``sts_adc_reset``, ends coefficient
+             requests with an error and keeps its loop state. The top leaves it out of the
+             velocity average, treats its tracks as disabled and sets its alignment-lost flag.
+fmt_rst_n    The read side clears its level and skid buffer and holds ``det_valid`` low. The
+             core side clears its write level and restarts, so rows are numbered again and
+             every lane keeps its alignment.
+============ ==============================================================================

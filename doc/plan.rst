@@ -1,0 +1,466 @@
+jacaranda-rdch plan
+===================
+
+jacaranda-rdch is the read channel front end of a 32-track tape drive. It takes
+8-bit converter samples at 1.25 times the baud rate, recovers timing on each
+track with an interpolated loop, equalizes toward a PR4 target, and writes the
+equalized samples into a deskew buffer that the sequence detector reads as
+aligned 256-bit rows. The design is implemented in ASAP7 at 1.125 GHz with
+OpenROAD-flow-scripts, as four hardened 8-track partitions and a top.
+
+This document is the specification of the design. The ports, registers and
+reset behaviour that you need to verify the design are in the interface
+document. Every figure marked as an estimate rests on the abstract view of the
+deskew SRAM.
+
+Levels
+------
+
+============= ============ ======================== =========================
+level         module       instances                planned cells
+============= ============ ======================== =========================
+partition     rdch_group   u_group0 to u_group3     26,000 each
+top           rdch_top     one                      14,000 of its own
+============= ============ ======================== =========================
+
+``rdch_group`` is hardened once and placed four times. Partition ``g`` serves
+tracks ``8g`` to ``8g+7``. Every path between the levels is flop to flop,
+because the partition registers each of its ports on both sides.
+
+Clocks and resets
+-----------------
+
+=========== ================================= ========== =========== ==============
+clock       source                            period     level       reset
+=========== ================================= ========== =========== ==============
+clk_core    chip PLL, one root per partition   0.8889 ns  both        core_rst_n
+            and one for the top
+aclk        chip clock unit, 2:1 with          1.7778 ns  top         aresetn
+            clk_core, rising edges aligned
+adc_clkN    converter group N, asynchronous    7.407 ns   partition   adc_rst_nN
+fmt_clk     detector block, asynchronous       1.6 ns     top         fmt_rst_n
+=========== ================================= ========== =========== ==============
+
+In scan shift mode every clock port is driven at 5.0 ns (200 MHz). Setup
+uncertainty is 27 ps and hold uncertainty 8 ps in both modes.
+
+Each reset is asserted asynchronously and released through ``rdch_reset_sync``
+in its own domain: two flops with an asynchronous clear, followed by two flops
+without one. Every functional flop takes its synchronous reset from the last of
+these, so that a reset assertion reaches the logic on a clock edge and no
+functional flop sees a metastable reset. The core reset is synchronized once at
+the top and sent to the four partitions as a registered reset, so all four
+leave reset in the same cycle.
+
+``aclk`` and ``clk_core`` are one synchronous pair and are timed together. The
+``aclk`` side flips a toggle register on every ``aclk`` edge, and core logic
+finds the ``aclk`` edges from it, so core logic never needs the phase of
+``aclk``.
+
+Clock-domain crossings are exactly these:
+
+* the sample FIFO in each partition (``adc_clk`` to ``clk_core``), with Gray
+  pointers;
+* the deskew SRAMs (written on ``clk_core``, read on ``fmt_clk``), with the
+  write level brought to ``fmt_clk`` as a Gray count and the read level
+  brought back the same way;
+* the reset handshake of each of these crossings;
+* the reset synchronizers.
+
+Every synchronizer, clock gate and SRAM sits behind a wrapper: ``rdch_sync``,
+``rdch_reset_sync``, ``rdch_clock_gate``, ``rdch_ram_deskew`` and
+``rdch_ram_coef``.
+
+Reset handshake
+~~~~~~~~~~~~~~~
+
+Each side of a crossing holds its crossing logic cleared until the other side
+has confirmed that it has cleared too, so a short reset on one side can never
+leave stale pointers on the other. Each side X keeps a request flag ``req_X``,
+set while X is in reset. The other side Y brings ``req_X`` into its own domain
+through ``rdch_sync`` as ``ack_Y``. X clears ``req_X`` once X is out of reset
+and sees ``ack_Y`` high. Each side holds its crossing logic cleared while its
+own ``req`` is high, while its ``ack`` is high, or while it still sees the
+other side's ``ack`` high. Transfers restart only when all three are low on
+both sides. Between ``aclk`` and ``clk_core`` the same exchange is made with
+plain registers, since the two clocks are synchronous.
+
+Partition
+---------
+
+Eight tracks share one datapath. The sample FIFO delivers one 64-bit word per
+converter cycle, and track ``t`` is byte ``t`` of the word
+(``adc_data[8t+7:8t]``). The de-interleaver issues the word as a frame of eight
+core cycles, one track per cycle in the order 0 to 7.
+
+The datapath runs only while it has a frame. At the end of each frame, or in
+any idle cycle, it starts the next frame if the FIFO holds a word, and
+otherwise stops. While stopped, the datapath clock is gated off by
+``rdch_clock_gate``, so every pipeline and state register holds. All cycle
+counts below are run cycles, in which the datapath clock is on. Because the
+converter delivers at most 135 M words/s and the datapath takes 140.6 M frames/s,
+the FIFO never overflows with a running core, and the result depends only on
+the sequence of words, never on when they arrive.
+
+Per-track state is held in flops as 8-deep rotating registers, so a stage reads
+the state of the track in its slot without a multiplexer.
+
+===================== =================== ===========================================
+unit                  module              function
+===================== =================== ===========================================
+sample FIFO           rdch_sample_fifo    8 words of 64 sample bits and a 4-bit lost-word count
+interpolator          rdch_interp         cubic Farrow, two Horner chains side by side
+equalizer             rdch_equalizer      T/2-spaced FIR, ``EQ_TAPS`` taps, constrained LMS
+gain control          rdch_agc            per-track gain, LMS on the amplitude error
+timing detector       rdch_ted            PR4 slicer and Mueller-Muller detector
+loop filter           rdch_loop_filter    group phase, frequency, skew, skew rate, track offsets
+===================== =================== ===========================================
+
+``EQ_TAPS`` is 12. The specification plans 12 and accepts 8 to 16, and the value
+is the one whose partition cell count is nearest 26,000 at the first synthesis.
+
+Pipeline and loop latency
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stage ``Sn`` of the event of track ``t`` in frame ``f`` is run cycle
+``c0 + n``, where ``c0 = 8f + t``. A value "in cycle c" is the output of its
+register during cycle c.
+
+===== =================================================================
+stage register contents
+===== =================================================================
+S0    de-interleave register: sample ``x[f]``, phase ``phi``, history
+S1    interpolation fractions and Farrow coefficients of both chains
+S2    first Horner step
+S3    second Horner step
+S4    interpolants ``z_on`` and ``z_half``; the equalizer delay line
+S5    equalizer products
+S6    partial sums
+S7    sum
+S8    equalizer output ``y_eq``
+S9    gain product
+S10   gained output ``y_g``
+S11   slicer decision and timing error ``e``
+S12   loop filter products, first step
+S13   loop filter products, second step; group accumulators updated at its end
+S14   phase sum, first step (for the track at S0 two cycles later)
+S15   phase sum, second step
+===== =================================================================
+
+The per-track timing loop runs from the interpolator input register (S0) back
+to the interpolation phase register in 16 cycles, which is two slots of the
+same track. The specification allows 18. The event of frame ``f`` first moves
+the phase of every track whose S0 is at or after cycle ``c0 + 16``, which for
+its own track is frame ``f+2``.
+
+The group phase accumulator is a one-cycle recurrence. The LMS coefficient
+update is not in the timing loop. The coefficients are read at S4, and the
+update of frame ``f`` is written back in time for frame ``f+2``, one symbol
+late (delayed LMS).
+
+Datapath arithmetic
+~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement unless named unsigned. ``>>>`` is an
+arithmetic shift right (rounding toward minus infinity), ``sat_n`` saturates to
+an n-bit signed range, and ``clamp`` to the given unsigned range. A shift
+amount comes from a configuration port and is 0 to 31.
+
+*Phase.* The group keeps these registers, all cleared by reset.
+
+========= ====== ===================== =================================
+register  bits   unit                  update at the end of each run cycle c
+========= ====== ===================== =================================
+Theta     24 u   2^-20 symbol          ``Theta + N0 + (Fsel >>> 4) + dTheta`` modulo 2^24
+F         20     2^-24 symbol/cycle    ``sat20(F + dF)``
+S         20     2^-20 symbol          ``sat20(S + (Rsel >>> 4) + dS)``
+R         16     2^-24 symbol/cycle    ``sat16(R + dR)``
+O[t]      16     2^-20 symbol          ``sat16(O[t] + dO)`` for the track of the event
+========= ====== ===================== =================================
+
+``N0`` is 104,858 (0.1 symbol a cycle, so 0.8 symbol a frame for 1.25 samples
+per symbol). ``Fsel`` is ``vel_head_freq`` when the velocity feedback is
+enabled and ``F`` otherwise, and ``Rsel`` is ``vel_head_skew`` or ``R`` alike.
+The correction terms ``dTheta``, ``dF``, ``dS``, ``dR`` and ``dO`` are the
+registered products of the event whose S13 is cycle c, and zero in other
+cycles or with the loop disabled. With ``w = 2t - 7`` the position of the
+track across the head and ``e`` the event's timing error:
+
+* ``dTheta = (e * 1024) >>> kp``
+* ``dF = (e * 1024) >>> ki``
+* ``dS = (e * w * 1024) >>> ks``
+* ``dR = (e * w * 1024) >>> kr``
+* ``dO = (e * 1024) >>> ko``
+
+The phase of track ``t`` at S0 of frame ``f`` is formed from the registers in
+cycle ``c0 - 2`` (registers before the first run cycle read as their reset
+value)::
+
+    phi = (Theta + S * w + O[t]) modulo 2^24
+
+*Event.* The integer part ``phi[23:20]`` is kept per track. Frame ``f`` holds a
+baud event of track ``t`` when it differs from the integer part of the same
+track in frame ``f-1`` (which reads 0 after reset). At most one event falls in
+a frame, since the phase moves about 0.8 symbol a frame.
+
+*Interpolation fractions.* With ``q = phi[19:10]`` (unsigned), the time from
+the symbol instant back to sample ``f-1`` in units of 2^-10 sample is
+``u = q + (q >> 2)``, which is 0 to 1,278. The on-time point is ``e_on = u``
+and the point half a symbol earlier is ``e_half = u + 640``. For each point,
+the window is ``wnd = (e >= 1024)`` and the fraction is
+``d = (e - 1024 * wnd) >> 2``, 8 bits unsigned.
+
+*Farrow.* Window 0 takes ``(a, b, c, dd) = (x[f], x[f-1], x[f-2], x[f-3])`` and
+window 1 takes ``(x[f-1], x[f-2], x[f-3], x[f-4])``, so five samples of history
+serve both points. The history of a track is cleared by reset. Each chain
+computes the cubic Lagrange interpolant at ``d`` sixths, scaled by 6::
+
+    C0 = 6b
+    C1 = -2a - 3b + 6c - dd
+    C2 = 3a - 6b + 3c
+    C3 = -a + 3b - 3c + dd
+    H2 = C2 + ((C3 * d) >>> 8)
+    H1 = C1 + ((H2 * d) >>> 8)
+    H0 = C0 + ((H1 * d) >>> 8)
+    z  = sat10(H0 >>> 1)
+
+The coefficients fit 12 bits and the Horner values 14 bits.
+
+*Equalizer.* Each track has a delay line ``s[0..EQ_TAPS-1]`` of 10-bit values,
+cleared by reset. On an event it becomes ``{z_on, z_half, s[0], ...,
+s[EQ_TAPS-3]}``, newest first, so even positions are on-time samples. The
+output uses the new line::
+
+    y_eq = sat10((sum of W[i] * s[i]) >>> 14)
+
+``W[i]`` are 16-bit coefficients with 1.0 at 16,384. The main tap is
+``m = 2 * (EQ_TAPS / 4)`` (6 for 12 taps). Reset sets ``W[m]`` to 16,384 and
+every other coefficient to 0.
+
+*Gain and slicer.* Each track has a 16-bit unsigned gain ``G`` with 1.0 at
+4,096, set to 4,096 by reset. With ``A`` the target level
+(``cfg_target``)::
+
+    y_g = sat10((y_eq * G) >>> 12)
+    a   = +1 if 2 * y_g > A, -1 if 2 * y_g < -A, else 0
+    err = y_g - a * A
+
+With the gain control enabled and ``a`` not zero, the gain of frame ``f+1``
+is ``clamp(G + (((A - |y_g|) * 16) >>> agc_shift), 0, 65535)``.
+
+*Timing error.* Each track keeps ``y_prev`` and ``a_prev`` from its previous
+event, cleared by reset. The Mueller-Muller error of the event is::
+
+    e = y_prev * a - y_g * a_prev
+
+after which ``y_prev = y_g`` and ``a_prev = a``.
+
+*LMS.* With the LMS enabled, the event of frame ``f`` gives::
+
+    g[i] = (-(err * s[i])) >>> lms_shift
+
+The main tap takes no update. Its two neighbours both take
+``(g[m-1] + g[m+1]) >>> 1``, so their difference stays at its loaded value.
+Gain then belongs to the gain control and phase to the timing loop. Every
+other tap takes its own ``g[i]``. The coefficients used in frame ``f+2`` are
+those of frame ``f+1`` plus this update, each saturated to 16 bits.
+
+*Output.* Each event sends ``eq_data = sat8(y_g)`` with its track number on
+the ``eq_`` port. The cycle order of events between tracks is not part of the
+function.
+
+*Lock.* The group counts its events in windows of 256. An event whose
+``|err|`` exceeds ``A / 4`` is a miss. At the end of a window the lock flag is
+set if the window had fewer than 16 misses and cleared otherwise. Reset clears
+it.
+
+The loop filter gains are chosen in the reference model and are the reset
+values of the configuration registers. The model shows the taps, the gain and
+the phase bounded over a long run with these values.
+
+Coefficient port
+~~~~~~~~~~~~~~~~
+
+The top reads and loads one coefficient at a time by track and tap. A load
+enters at the LMS write-back stage of its track, wins over the update in that
+stage, and cancels the updates of that track still in flight, which are those
+of the two frames before. A read returns the coefficient as the track passes
+the same stage. A request waits for its track's slot. If the partition's
+converter side is in reset, a pending or new request ends at once with
+``coef_resp_error`` and changes nothing.
+
+Sample FIFO
+~~~~~~~~~~~
+
+``rdch_sample_fifo`` holds eight words of 64 sample bits and a 4-bit count. The
+converter side registers ``adc_data`` on every ``adc_clk`` edge. A word that
+finds the FIFO full, or the crossing held by the reset handshake, is lost and
+counted in a saturating 4-bit count, and the next accepted word carries that
+count and clears it. The core side adds the count of every word it issues to
+the 16-bit saturating ``sts_lost_words``. A word lost on the converter side
+moves no Gray pointer, so this is the only way the core learns of it.
+
+Top
+---
+
+================= =============== ========= ==============================================
+unit              module          clock     function
+================= =============== ========= ==============================================
+velocity          rdch_velocity   clk_core  head velocity from the locked groups
+deskew write      rdch_deskew_wr  clk_core  one per partition: counts, addresses, masks
+deskew level      rdch_deskew_lvl clk_core  write level, overflow, restart, Gray crossing
+deskew read       rdch_deskew_rd  fmt_clk   row reads and the ``det_`` stream
+coefficient store rdch_coef_store clk_core  turnarounds and the AXI window on the SRAM
+registers         rdch_axi_regs   aclk      AXI4-Lite slave
+================= =============== ========= ==============================================
+
+Velocity
+~~~~~~~~
+
+The velocity estimator averages ``vel_group_freq`` and ``vel_group_skew`` over
+the groups that report lock and whose converter is out of reset. With ``n``
+such groups and ``sum`` their sum, the average is ``sum`` for one,
+``sum >>> 1`` for two, ``(sum * 21845) >>> 16`` for three and ``sum >>> 2``
+for four. With none, the outputs hold. The loop from the partition's output
+register to its phase accumulator takes 6 cycles: partition output register,
+top input register, sum, average and output register, partition input
+register, accumulator. The specification allows 10, so up to four wire
+pipeline stages can be added along the row.
+
+Deskew
+~~~~~~
+
+Track ``T`` (0 to 31) writes its equalized samples into a row buffer of 256
+rows of 256 bits. Column ``g`` holds the tracks of partition ``g`` in two
+``sram_128x64_2clk`` macros, bank ``r[7]``, and row ``r`` is address
+``r[6:0]`` of that bank in all four columns. Track ``8g+t`` owns byte lane
+``t`` of column ``g``.
+
+Each track keeps a 16-bit symbol count ``cnt``, which counts every sample the
+partition sends for it from the core reset on, whether the track is enabled
+or not. Its row is ``cnt + offset - B`` modulo 2^16, where ``offset`` is its
+programmed offset and ``B`` is the rebase value. The write level ``WL`` is the
+first row that some joined track has not yet written. It is held in a
+register that moves at most one row per cycle and never falls, and it reaches
+the read side as a Gray count. The read level ``RL`` is the first row not yet
+read from the SRAMs. Row ``r`` is free while ``r < RL + 256``. Row comparisons
+are modulo 2^16 and signed.
+
+A track takes part in the level once it has joined. An enabled track joins with
+the first sample whose row is at or above ``WL``, and the row of that sample
+is its join row. A disabled, re-offset or re-enabled track leaves at once,
+keeps its count running, drops its writes and joins again by the same rule.
+Its lane of rows between the level and its join row is not written, and the
+join row register tells you where its data starts. When a group's converter
+is in reset, its tracks are treated as disabled and the group's alignment-lost
+flag is set.
+
+A restart renumbers the rows. It happens once when a track becomes enabled
+while no track has joined (a converter leaving reset counts as enabling its
+tracks, and so does the first cycle after a core reset for every enabled
+track), once at the end of a reset exchange with the read side, and once
+after an overflow when the buffer has drained. It is never repeated while
+tracks wait to join. The level unit
+waits 16 cycles, takes ``N0`` as the largest next row of the enabled tracks
+plus 2, adds ``N0 - WL`` to ``B`` and makes every track leave, so every track
+joins again exactly at its sample for row ``N0``, which is now numbered
+``WL``. No track has reached that row, so every lane of every row from ``WL``
+on is written.
+
+Overflow is decided per row. The first write to a row that is not free stops
+the level and starts dropping every write. Once ``RL`` reaches ``WL``, a
+restart follows and ``N0 - WL`` is added to the count of dropped rows. The
+detector therefore receives only rows that were fully written, and the lanes
+stay aligned across any stall.
+
+The read side reads row ``RL`` from the four SRAMs of its bank when ``RL``
+differs from the synchronized ``WL`` and the two-entry skid buffer has room,
+and sends the rows in order on the ``det_`` stream.
+
+Coefficient store
+~~~~~~~~~~~~~~~~~
+
+``fakeram_256x64`` holds two coefficient sets, forward and reverse, for all 32
+tracks. Word ``{dir, T[4:0], tap[3:2]}`` holds taps ``4j`` to ``4j+3`` of track
+``T``, tap ``k`` in bits ``16(k mod 4)`` up. With 12 taps, 192 words are used.
+
+A turnaround saves the coefficients of every track into the set of the current
+direction, loads the set of the other direction into the partitions and flips
+the direction. It works on the four partitions side by side. A partition whose
+converter is in reset is skipped. Its saved set is left as it was and it loads
+nothing. A load-only turnaround skips the save.
+
+The AXI window reaches the SRAM 32 bits at a time. A write is a
+read-modify-write of the 64-bit word, and a read returns half a word. Both wait
+while a turnaround runs, so a turnaround never undoes an AXI write and an AXI
+write never sees half a turnaround.
+
+Memories
+--------
+
+================== ===== ===================================== ================
+cell               count ports                                 use
+================== ===== ===================================== ================
+sram_128x64_2clk   8     write ``clk_core`` with bit mask,     deskew rows
+                         read ``fmt_clk``
+fakeram_256x64     1     single port, ``clk_core``             coefficients
+================== ===== ===================================== ================
+
+``sram_128x64_2clk`` has no view in the kit. Its LEF, Liberty (SS, TT and FF)
+and model are generated by the project's own script, with write pins facing
+north and read pins facing south, and have no GDS. Every figure that rests on
+them is an estimate.
+
+Floorplan
+---------
+
+The partition is a 2:1 rectangle at 52% starting utilization. The sample FIFO
+sits at the north edge beside the sample pins, the datapath runs north to south
+in unit order, and the output, velocity, coefficient and configuration
+registers sit along the south edge. The partition routes on M2 to M6. Its
+power grid is M1 and M2 rails with M5 and M6 straps. The south third of the
+partition carries no M6 shape at all, so the top can use a third of the M6
+tracks there for its velocity and deskew level buses, and that third is fed
+through the M5 straps.
+
+The top places the four partitions in a row along the north, with plain
+channels of at most 12 um and a strip along the north edge for the sample-port
+buffers. Column ``g``'s two deskew SRAMs sit directly south of partition
+``g``, write pins facing north. The deskew read logic lies south of them beside
+the ``det_`` pins, and the coefficient SRAM, the velocity estimator and the
+registers lie in the centre near the AXI pins. The top routes to M7, with power
+on M8 and M9. Utilization of the top is the area of its cells, SRAMs and
+partition footprints over the core area, and starts at 54%.
+
+The static IR-drop limit of 3% per rail is shared out as 1% to the partition
+and 2% to the top, since the drops of the levels add.
+
+Clock trees
+-----------
+
+=============================================== ======== ========
+figure                                          limit    plan
+=============================================== ======== ========
+clk_core insertion in a partition, from its pin 350 ps   280 ps
+clk_core insertion from the top root            595 ps   about 480 ps
+skew in a partition                             80 ps    40 ps
+skew through the hierarchy                      100 ps   60 ps
+scheduled offsets                               120 ps   none planned
+=============================================== ======== ========
+
+The top's tree treats each partition clock pin as a sink with the partition's
+own insertion delay. SRAM clock pins hang on the register tree. The top's
+registers that talk to partition ``g`` are placed beside it and clocked from
+the branch that feeds its clock pin. Hold buffers must stay under 8% of the
+cell area at each level.
+
+Scan
+----
+
+Chains never cross a clock domain. A partition has four chains on ``clk_core``
+(``scan_in[3:0]``) and one on ``adc_clk`` (``scan_in[4]``). The top brings
+chain ``k`` of partition ``g`` out as its chain ``5g + k`` and has its own
+chains 20 and 21 on ``clk_core``, 22 on ``aclk`` and 23 on ``fmt_clk``. Clock
+gates take ``scan_en`` or ``test_mode`` on their test enable. Only the reset
+synchronizers stay out of scan, and no chain ends on a synchronizer's first
+stage.

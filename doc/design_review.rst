@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, the change made to the
 plan or the reason for none, and the test or run that covers it. Findings
-DR12 to DR16 come from a second reading of the plan. Bench runs are named by
+DR12 to DR16 come from a second reading of the plan, and DR17 and DR18 from
+the reference model's long run. Bench runs are named by
 their plusargs in ``design.json``.
 
 .. list-table::
@@ -147,3 +148,25 @@ their plusargs in ``design.json``.
      - A reset exchange on each crossing: the side in reset holds its crossing
        cleared until the other side confirms that it has cleared too.
      - bench run ``core_reset`` (10-cycle reset)
+   * - DR17
+     - The LMS update as first planned floored each step, which pulls every tap
+       down by half a step per event, and let the main tap's two neighbours
+       share one update, whose common value trades gain with the gain control.
+       Over 200,000 frames the gain walked from 4,450 to 39,022 and lock was
+       lost at frame 12,161.
+     - high
+     - The update rounds to nearest, and the main tap and both its neighbours
+       keep their loaded values.
+     - ``model/long_run.py`` (gain 4,218 to 4,936 over 200,000 frames, lock
+       held), ``model/long_run.py --floor-lms`` and ``--adapt-neighbours``
+       as the failing inputs
+   * - DR18
+     - Advancing the group phase by 0.1 symbol in every cycle gave track t a
+       phase t times 0.1 symbol ahead of track 0, although the eight samples
+       of a frame are taken at one instant. The skew register then had to hold
+       about half a symbol of false skew, and some starts settled with their
+       errors wrapped across a symbol.
+     - medium
+     - The phase and skew advance once a frame, at the end of slot 5, between
+       the phase reads of track 7 and track 0.
+     - model self-test, bench run ``workload`` (bit-exact against the model)

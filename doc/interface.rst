@@ -149,11 +149,11 @@ field     reset meaning
 ========= ===== ==========================================
 kp        4     phase gain shift
 ki        10    frequency gain shift
-ks        8     skew gain shift
-kr        14    skew rate gain shift
+ks        7     skew gain shift
+kr        10    skew rate gain shift
 ko        9     track offset gain shift
-lms_shift 14    LMS step shift
-agc_shift 6     gain control step shift
+lms_shift 7     LMS step shift
+agc_shift 3     gain control step shift
 target A  64    PR4 level
 ========= ===== ==========================================
 

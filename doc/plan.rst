@@ -171,16 +171,21 @@ amount comes from a configuration port and is 0 to 31.
 ========= ====== ===================== =================================
 register  bits   unit                  update at the end of each run cycle c
 ========= ====== ===================== =================================
-Theta     24 u   2^-20 symbol          ``Theta + N0 + (Fsel >>> 4) + dTheta`` modulo 2^24
+Theta     24 u   2^-20 symbol          ``Theta + step + dTheta`` modulo 2^24
 F         20     2^-24 symbol/cycle    ``sat20(F + dF)``
-S         20     2^-20 symbol          ``sat20(S + (Rsel >>> 4) + dS)``
+S         20     2^-20 symbol          ``sat20(S + skew_step + dS)``
 R         16     2^-24 symbol/cycle    ``sat16(R + dR)``
 O[t]      16     2^-20 symbol          ``sat16(O[t] + dO)`` for the track of the event
 ========= ====== ===================== =================================
 
-``N0`` is 104,858 (0.1 symbol a cycle, so 0.8 symbol a frame for 1.25 samples
-per symbol). ``Fsel`` is ``vel_head_freq`` when the velocity feedback is
-enabled and ``F`` otherwise, and ``Rsel`` is ``vel_head_skew`` or ``R`` alike.
+The phase and the skew advance once a frame, at the end of the run cycle in
+slot 5 (``c mod 8 = 5``), with ``step = 838,864 + (Fsel >>> 1)`` and
+``skew_step = Rsel >>> 1``, and by 0 in the other slots. 838,864 is 0.8 symbol,
+one frame at 1.25 samples per symbol. That edge falls between the phase reads
+of track 7 and track 0, so all eight tracks of a frame, whose samples were
+taken at the same instant, see the same step. ``Fsel`` is ``vel_head_freq``
+when the velocity feedback is enabled and ``F`` otherwise, and ``Rsel`` is
+``vel_head_skew`` or ``R`` alike.
 The correction terms ``dTheta``, ``dF``, ``dS``, ``dR`` and ``dO`` are the
 registered products of the event whose S13 is cycle c, and zero in other
 cycles or with the loop disabled. With ``w = 2t - 7`` the position of the
@@ -239,7 +244,7 @@ every other coefficient to 0.
 
 *Gain and slicer.* Each track has a 16-bit unsigned gain ``G`` with 1.0 at
 4,096, set to 4,096 by reset. With ``A`` the target level
-(``cfg_target``)::
+(``cfg_target``, unsigned)::
 
     y_g = sat10((y_eq * G) >>> 12)
     a   = +1 if 2 * y_g > A, -1 if 2 * y_g < -A, else 0
@@ -257,13 +262,13 @@ after which ``y_prev = y_g`` and ``a_prev = a``.
 
 *LMS.* With the LMS enabled, the event of frame ``f`` gives::
 
-    g[i] = (-(err * s[i])) >>> lms_shift
+    g[i] = (-(err * s[i]) + 2^(lms_shift-1)) >>> lms_shift
 
-The main tap takes no update. Its two neighbours both take
-``(g[m-1] + g[m+1]) >>> 1``, so their difference stays at its loaded value.
-Gain then belongs to the gain control and phase to the timing loop. Every
-other tap takes its own ``g[i]``. The coefficients used in frame ``f+2`` are
-those of frame ``f+1`` plus this update, each saturated to 16 bits.
+which rounds to nearest (with a shift of 0 nothing is added). The main tap and
+its two neighbours take no update, so they keep their loaded values. Gain then
+belongs to the gain control and phase to the timing loop. Every other tap
+takes its own ``g[i]``. The coefficients used in frame ``f+2`` are those of
+frame ``f+1`` plus this update, each saturated to 16 bits.
 
 *Output.* Each event sends ``eq_data = sat8(y_g)`` with its track number on
 the ``eq_`` port. The cycle order of events between tracks is not part of the

@@ -127,7 +127,8 @@ offset name             access reset        fields
 0x014  TURN             RW     0x0          write: [0] start a turnaround, [1] load only; read: [0] busy,
                                             [1] direction (0 forward), [7:4] groups skipped by the last one
 0x018  GROUP_STATUS     RO/W1C 0x0          byte N: [0] lock, [1] converter in reset, [2] alignment lost
-                                            (sticky, write 1 to clear)
+                                            (sticky, write 1 to clear); reads 0x06 in byte N while
+                                            converter N is held in reset
 0x01C  LEVEL            RO     0x0          [15:0] write level WL
 0x020  REBASE           RO     0x0          [15:0] B, [31:16] the row WL at which the last restart took effect
 0x024  ROWS_DROPPED     RO     0x0          rows dropped by overflow, saturating
@@ -188,9 +189,16 @@ overflow and a restart                               a restart never starts befo
 Resets
 ------
 
-Each reset can be asserted alone at any time. No port accepts a transfer
-while the logic behind it is in reset or in its reset exchange, and an access
-in the first cycle after a reset ends waits until the exchange is over.
+Each reset can be asserted alone at any time. It reaches the logic of its
+domain on the fourth clock edge after it is asserted, through the reset
+synchronizer, and a transfer that completes before then is a normal transfer.
+From then on no port accepts a transfer while the logic behind it is in reset
+or in its reset exchange, and an access in the first cycle after a reset ends
+waits until the exchange is over.
+
+A converter word that arrives while its converter side is still in reset is
+neither taken nor counted. One that arrives while that side is out of reset
+but held by the exchange is lost and counted in LOST_WORDS_N.
 
 ============ ==============================================================================
 reset        effect

@@ -344,33 +344,38 @@ rows of 256 bits. Column ``g`` holds the tracks of partition ``g`` in two
 Each track keeps a 16-bit symbol count ``cnt``, which counts every sample the
 partition sends for it from the core reset on, whether the track is enabled
 or not. Its row is ``cnt + offset - B`` modulo 2^16, where ``offset`` is its
-programmed offset and ``B`` is the rebase value. The write level ``WL`` is the
-first row that some joined track has not yet written. It is held in a
-register that moves at most one row per cycle and never falls, and it reaches
-the read side as a Gray count. The read level ``RL`` is the first row not yet
-read from the SRAMs. Row ``r`` is free while ``r < RL + 256``. Row comparisons
-are modulo 2^16 and signed.
+programmed offset and ``B`` is the rebase value. The read level ``RL`` is the
+first row not yet read from the SRAMs, and row ``r`` is free while
+``r < RL + 256``. Row comparisons are modulo 2^16 and signed.
 
-A track takes part in the level once it has joined. An enabled track joins with
-the first sample whose row is at or above ``WL``, and the row of that sample
-is its join row. A disabled, re-offset or re-enabled track leaves at once,
-keeps its count running, drops its writes and joins again by the same rule.
-Its lane of rows between the level and its join row is not written, and the
-join row register tells you where its data starts. When a group's converter
-is in reset, its tracks are treated as disabled and the group's alignment-lost
-flag is set.
+The write level ``WL`` is the first row that is not yet complete. It is held
+in a register that moves at most one row per cycle, never falls, and moves
+only while some track has joined and the lowest next row over all enabled
+tracks, joined or not, is above it. It reaches the read side as a Gray count.
 
-A restart renumbers the rows. It happens once when a track becomes enabled
-while no track has joined (a converter leaving reset counts as enabling its
-tracks, and so does the first cycle after a core reset for every enabled
-track), once at the end of a reset exchange with the read side, and once
-after an overflow when the buffer has drained. It is never repeated while
-tracks wait to join. The level unit
-waits 16 cycles, takes ``N0`` as the largest next row of the enabled tracks
-plus 2, adds ``N0 - WL`` to ``B`` and makes every track leave, so every track
-joins again exactly at its sample for row ``N0``, which is now numbered
+An enabled track joins with the first sample whose row is at or above ``WL``,
+and the row of that sample is its join row. A disabled, re-offset or
+re-enabled track leaves at once, keeps its count running and drops its writes
+until it joins again by the same rule. Because every enabled track takes part
+in the minimum, a track that waits below the level holds the level until its
+own row reaches it, so it never misses a row. A track that is ahead of the
+level joins at once, and its lane of the rows between the level and its join
+row is not written. The join row register tells you where its data starts.
+When a group's converter is in reset, its tracks are treated as disabled and
+the group's alignment-lost flag is set.
+
+A restart renumbers the rows. It happens when a track is enabled while no
+track has joined (a converter leaving reset counts as enabling its tracks, and
+so does the first cycle after a core reset for every enabled track), at the
+end of a reset exchange with the read side, and after an overflow when the
+buffer has drained. The level unit waits until 16 cycles have passed with no
+enable or offset change, takes ``N0`` as the largest next row of the enabled
+tracks plus 2, adds ``N0 - WL`` to ``B`` and makes every track leave, so every
+track joins again exactly at its sample for row ``N0``, which is now numbered
 ``WL``. No track has reached that row, so every lane of every row from ``WL``
-on is written.
+on is written. A track renumbered by a restart counts as joined for the
+restart rule, so a restart is not repeated while the tracks are on their way
+to the restart row.
 
 Overflow is decided per row. The first write to a row that is not free stops
 the level and starts dropping every write. Once ``RL`` reaches ``WL``, a
@@ -391,7 +396,8 @@ tracks. Word ``{dir, T[4:0], tap[3:2]}`` holds taps ``4j`` to ``4j+3`` of track
 
 A turnaround saves the coefficients of every track into the set of the current
 direction, loads the set of the other direction into the partitions and flips
-the direction. It works on the four partitions side by side. A partition whose
+the direction. It works on the four partitions side by side and loads one tap at
+a time, so while it runs a track works with a mix of the two sets. A partition whose
 converter is in reset is skipped. Its saved set is left as it was and it loads
 nothing. A load-only turnaround skips the save.
 

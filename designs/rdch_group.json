@@ -1,0 +1,57 @@
+{
+  "top": "rdch_group",
+  "files": [
+    "rtl/rdch_group.v",
+    "rtl/rdch_sample_fifo.v",
+    "rtl/rdch_interp.v",
+    "rtl/rdch_equalizer.v",
+    "rtl/rdch_agc.v",
+    "rtl/rdch_ted.v",
+    "rtl/rdch_loop_filter.v",
+    "rtl/rdch_track_ring.v",
+    "rtl/rdch_sync.v",
+    "rtl/rdch_reset_sync.v",
+    "rtl/rdch_reset_exchange.v",
+    "rtl/rdch_clock_gate.v"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "adc_clk", "period_ns": 7.407, "target_ns": 7.407}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "adc_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "rdch_top_tb",
+    "files": [
+      "rtl/rdch_top.v",
+      "rtl/rdch_velocity.v",
+      "rtl/rdch_deskew_wr.v",
+      "rtl/rdch_deskew_lvl.v",
+      "rtl/rdch_deskew_tree.v",
+      "rtl/rdch_deskew_rd.v",
+      "rtl/rdch_coef_store.v",
+      "rtl/rdch_coef_sequencer.v",
+      "rtl/rdch_axi_regs.v",
+      "rtl/rdch_axi_bridge.v",
+      "rtl/rdch_ram_deskew.v",
+      "rtl/rdch_ram_coef.v",
+      "views/sram_128x64_2clk.v",
+      "tb/rdch_top_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.u_group0",
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/rdch_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/rdch_group/config.mk", "sdc": ["constraints/rdch_group_func.sdc", "constraints/rdch_group_shift.sdc"]},
+  "goal": {"figure": "bench_track_msps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

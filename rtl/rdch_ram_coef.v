@@ -1,0 +1,21 @@
+// Coefficient memory
+
+module rdch_ram_coef (
+    input  wire        clock,
+    input  wire        enable,
+    input  wire        write_enable,
+    input  wire [7:0]  address,
+    input  wire [63:0] write_data,
+    output wire [63:0] read_data
+);
+
+    fakeram_256x64 u_sram (
+        .clk(clock),
+        .ce_in(enable),
+        .we_in(write_enable),
+        .addr_in(address),
+        .wd_in(write_data),
+        .rd_out(read_data)
+    );
+
+endmodule

@@ -1,0 +1,47 @@
+# rdch_top: implementation side of the sign-off configuration
+include = "signoff/rdch_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_synth.v"
+odb = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.odb"
+gds = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/rdch_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rdch_top_shift.sdc"]
+
+# Port drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "sram_128x64_2clk"
+lef = "views/sram_128x64_2clk.lef"
+lib = { slow = "views/sram_128x64_2clk_ss.lib", typical = "views/sram_128x64_2clk_tt.lib", fast = "views/sram_128x64_2clk_ff.lib" }
+model = ["views/sram_128x64_2clk.v"]
+
+[[macro]]
+name = "rdch_group"
+lef = "build/flow/rdch_group/abstract/rdch_group.lef"
+gds = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds"
+lib = { slow = "build/flow/rdch_group/abstract/rdch_group_ss.lib", typical = "build/flow/rdch_group/abstract/rdch_group_tt.lib", fast = "build/flow/rdch_group/abstract/rdch_group_ff.lib" }
+
+# Scan, added after synthesis
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"

@@ -171,7 +171,14 @@ module rdch_coef_sequencer #(
         if (state == STATE_IDLE || (state == STATE_SAVE_STORE && ram_grant)) begin
             buffer <= 64'd0;
         end else if (state == STATE_SAVE_WAIT && response_valid) begin
-            buffer[16*tap[1:0] +: 16] <= response_data;
+            // Select the lane with a case, not a variable part-select. Yosys reads that
+            // select as a negative shift, which Verilator evaluates to zero on the netlist.
+            case (tap[1:0])
+                2'd0: buffer[15:0] <= response_data;
+                2'd1: buffer[31:16] <= response_data;
+                2'd2: buffer[47:32] <= response_data;
+                default: buffer[63:48] <= response_data;
+            endcase
         end else if (state == STATE_LOAD_DATA && ram_read_valid) begin
             buffer <= ram_read_data;
         end

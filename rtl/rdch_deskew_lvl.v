@@ -57,9 +57,7 @@ module rdch_deskew_lvl (
     wire [15:0] tree_row;
     wire        tree_present;
     wire        tree_largest;
-    wire [15:0] lowest_row;
     wire        lowest_present;
-    wire [15:0] highest_row;
     wire        highest_present;
 
     reg  [15:0] level_value;
@@ -140,9 +138,7 @@ module rdch_deskew_lvl (
         .result_largest(tree_largest)
     );
 
-    assign lowest_row = tree_row;
     assign lowest_present = tree_present && !tree_largest;
-    assign highest_row = tree_row;
     assign highest_present = tree_present && tree_largest;
 
     // Restart when enabled tracks exist but none has joined, after a drained
@@ -185,7 +181,7 @@ module rdch_deskew_lvl (
     end
 
     assign apply = restart_wait && (wait_count == 5'd16) && highest_present && !changed;
-    assign start_raw = highest_row + 16'd2;
+    assign start_raw = tree_row + 16'd2;
     assign dropped_rows = start_raw - level_raw_value;
     assign dropped_sum = {1'b0, rows_dropped_value} + {17'd0, dropped_amount};
 
@@ -211,7 +207,7 @@ module rdch_deskew_lvl (
     // Move the level by at most one row a cycle. Every active track takes part in
     // the minimum, so a track waiting below the level holds it until it reaches it,
     // but the level moves only while some track has joined and is writing.
-    assign lowest_difference = lowest_row - level_raw_value;
+    assign lowest_difference = tree_row - level_raw_value;
     assign step = !exchange_hold && !drop_mode && !restart_wait && any_joined && lowest_present && !lowest_difference[15] && (lowest_difference != 16'd0);
 
     always @(posedge clk) begin

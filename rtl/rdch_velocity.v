@@ -13,95 +13,170 @@ module rdch_velocity (
     output wire [15:0] head_skew
 );
 
-    reg  [79:0] freq_in;
-    reg  [63:0] skew_in;
-    reg  [21:0] freq_sum;
-    reg  [17:0] skew_sum;
-    reg  [24:0] freq_sum5;
-    reg  [20:0] skew_sum5;
-    reg  [2:0]  group_count;
-    reg  [19:0] head_freq_value;
-    reg  [15:0] head_skew_value;
+    // Carry-save addition of three words
+    function [35:0] save_sum;
+        input [35:0] first;
+        input [35:0] second;
+        input [35:0] third;
+        begin
+            save_sum = first ^ second ^ third;
+        end
+    endfunction
 
-    wire [3:0]  counted;
-    wire [21:0] freq_term0;
-    wire [21:0] freq_term1;
-    wire [21:0] freq_term2;
-    wire [21:0] freq_term3;
-    wire [17:0] skew_term0;
-    wire [17:0] skew_term1;
-    wire [17:0] skew_term2;
-    wire [17:0] skew_term3;
-    wire [24:0] freq_term_wide0;
-    wire [24:0] freq_term_wide1;
-    wire [24:0] freq_term_wide2;
-    wire [24:0] freq_term_wide3;
-    wire [20:0] skew_term_wide0;
-    wire [20:0] skew_term_wide1;
-    wire [20:0] skew_term_wide2;
-    wire [20:0] skew_term_wide3;
-    wire [37:0] freq_wide;
-    wire [33:0] skew_wide;
-    wire [37:0] freq_third;
-    wire [33:0] skew_third;
-    reg  [19:0] freq_average;
-    reg  [15:0] skew_average;
+    function [35:0] save_carry;
+        input [35:0] first;
+        input [35:0] second;
+        input [35:0] third;
+        reg   [35:0] majority;
+        begin
+            majority = (first & second) | (first & third) | (second & third);
+            save_carry = {majority[34:0], 1'b0};
+        end
+    endfunction
 
-    // Input register, beside the lock and reset flags of the same cycle
+    // Carry-save reduction of eight words, four deep
+    function [71:0] reduce_eight;
+        input [143:0] low;
+        input [143:0] high;
+        reg   [35:0]  sum1;
+        reg   [35:0]  carry1;
+        reg   [35:0]  sum2;
+        reg   [35:0]  carry2;
+        reg   [35:0]  sum3;
+        reg   [35:0]  carry3;
+        reg   [35:0]  sum4;
+        reg   [35:0]  carry4;
+        reg   [35:0]  sum5;
+        reg   [35:0]  carry5;
+        begin
+            sum1 = save_sum(low[35:0], low[71:36], low[107:72]);
+            carry1 = save_carry(low[35:0], low[71:36], low[107:72]);
+            sum2 = save_sum(low[143:108], high[35:0], high[71:36]);
+            carry2 = save_carry(low[143:108], high[35:0], high[71:36]);
+            sum3 = save_sum(sum1, carry1, sum2);
+            carry3 = save_carry(sum1, carry1, sum2);
+            sum4 = save_sum(carry2, high[107:72], high[143:108]);
+            carry4 = save_carry(carry2, high[107:72], high[143:108]);
+            sum5 = save_sum(sum3, carry3, sum4);
+            carry5 = save_carry(sum3, carry3, sum4);
+            reduce_eight = {save_carry(sum5, carry5, carry4), save_sum(sum5, carry5, carry4)};
+        end
+    endfunction
+
+    // Four 32-bit words as four 36-bit words
+    function [143:0] widen;
+        input [127:0] words;
+        begin
+            widen = {4'd0, words[127:96], 4'd0, words[95:64], 4'd0, words[63:32], 4'd0, words[31:0]};
+        end
+    endfunction
+
+    reg  [79:0]  freq_in;
+    reg  [63:0]  skew_in;
+    reg  [99:0]  freq_five_in;
+    reg  [83:0]  skew_five_in;
+    reg  [3:0]   counted;
+    reg  [43:0]  freq_sum_save;
+    reg  [35:0]  skew_sum_save;
+    reg  [71:0]  freq_five_save;
+    reg  [63:0]  skew_five_save;
+    reg  [2:0]   group_count;
+    reg  [19:0]  head_freq_value;
+    reg  [15:0]  head_skew_value;
+    reg  [19:0]  freq_average;
+    reg  [15:0]  skew_average;
+
+    wire [99:0]  freq_five;
+    wire [83:0]  skew_five;
+    wire [143:0] freq_term;
+    wire [127:0] skew_term;
+    wire [143:0] freq_five_term;
+    wire [127:0] skew_five_term;
+    wire [35:0]  freq_partial_sum;
+    wire [35:0]  freq_partial_carry;
+    wire [35:0]  skew_partial_sum;
+    wire [35:0]  skew_partial_carry;
+    wire [35:0]  freq_save_sum;
+    wire [35:0]  freq_save_carry;
+    wire [35:0]  skew_save_sum;
+    wire [35:0]  skew_save_carry;
+    wire [71:0]  freq_five_reduced;
+    wire [71:0]  skew_five_reduced;
+    wire [21:0]  freq_sum;
+    wire [17:0]  skew_sum;
+    wire [35:0]  freq_third;
+    wire [31:0]  skew_third;
+
+    genvar group;
+
+    // Five times each group value for the division by three below
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_five
+            assign freq_five[25*group +: 25] = {{5{group_freq[20*group+19]}}, group_freq[20*group +: 20]} + {{3{group_freq[20*group+19]}}, group_freq[20*group +: 20], 2'd0};
+            assign skew_five[21*group +: 21] = {{5{group_skew[16*group+15]}}, group_skew[16*group +: 16]} + {{3{group_skew[16*group+15]}}, group_skew[16*group +: 16], 2'd0};
+        end
+    endgenerate
+
+    // Input register, with the flags of the groups that count
     always @(posedge clk) begin
+        freq_five_in <= freq_five;
+        skew_five_in <= skew_five;
         if (rst) begin
             freq_in <= 80'd0;
             skew_in <= 64'd0;
+            counted <= 4'd0;
         end else begin
             freq_in <= group_freq;
             skew_in <= group_skew;
+            counted <= group_lock & ~group_adc_reset;
         end
     end
 
-    // Sum over the locked groups whose converter runs
-    assign counted = group_lock & ~group_adc_reset;
-    assign freq_term0 = counted[0] ? {{2{freq_in[19]}}, freq_in[19:0]} : 22'd0;
-    assign freq_term1 = counted[1] ? {{2{freq_in[39]}}, freq_in[39:20]} : 22'd0;
-    assign freq_term2 = counted[2] ? {{2{freq_in[59]}}, freq_in[59:40]} : 22'd0;
-    assign freq_term3 = counted[3] ? {{2{freq_in[79]}}, freq_in[79:60]} : 22'd0;
-    assign skew_term0 = counted[0] ? {{2{skew_in[15]}}, skew_in[15:0]} : 18'd0;
-    assign skew_term1 = counted[1] ? {{2{skew_in[31]}}, skew_in[31:16]} : 18'd0;
-    assign skew_term2 = counted[2] ? {{2{skew_in[47]}}, skew_in[47:32]} : 18'd0;
-    assign skew_term3 = counted[3] ? {{2{skew_in[63]}}, skew_in[63:48]} : 18'd0;
+    // Sum over the locked groups whose converter runs. The sums stay in carry-save
+    // form here, so this stage holds no carry chain and the next one adds them.
+    generate
+        for (group = 0; group < 4; group = group + 1) begin : g_term
+            assign freq_term[36*group +: 36] = counted[group] ? {{16{freq_in[20*group+19]}}, freq_in[20*group +: 20]} : 36'd0;
+            assign skew_term[32*group +: 32] = counted[group] ? {{16{skew_in[16*group+15]}}, skew_in[16*group +: 16]} : 32'd0;
+            assign freq_five_term[36*group +: 36] = counted[group] ? {{11{freq_five_in[25*group+24]}}, freq_five_in[25*group +: 25]} : 36'd0;
+            assign skew_five_term[32*group +: 32] = counted[group] ? {{11{skew_five_in[21*group+20]}}, skew_five_in[21*group +: 21]} : 32'd0;
+        end
+    endgenerate
 
-    // A third is 21845 / 2^16 and 21845 = 5 * 4369. Form five times the sum here
-    // and multiply by 4369 (0x1111) in the next stage, so that neither stage holds
-    // the whole product.
-    assign freq_term_wide0 = {{3{freq_term0[21]}}, freq_term0};
-    assign freq_term_wide1 = {{3{freq_term1[21]}}, freq_term1};
-    assign freq_term_wide2 = {{3{freq_term2[21]}}, freq_term2};
-    assign freq_term_wide3 = {{3{freq_term3[21]}}, freq_term3};
-    assign skew_term_wide0 = {{3{skew_term0[17]}}, skew_term0};
-    assign skew_term_wide1 = {{3{skew_term1[17]}}, skew_term1};
-    assign skew_term_wide2 = {{3{skew_term2[17]}}, skew_term2};
-    assign skew_term_wide3 = {{3{skew_term3[17]}}, skew_term3};
+    assign freq_partial_sum = save_sum(freq_term[35:0], freq_term[71:36], freq_term[107:72]);
+    assign freq_partial_carry = save_carry(freq_term[35:0], freq_term[71:36], freq_term[107:72]);
+    assign skew_partial_sum = save_sum({4'd0, skew_term[31:0]}, {4'd0, skew_term[63:32]}, {4'd0, skew_term[95:64]});
+    assign skew_partial_carry = save_carry({4'd0, skew_term[31:0]}, {4'd0, skew_term[63:32]}, {4'd0, skew_term[95:64]});
+    assign freq_save_sum = save_sum(freq_partial_sum, freq_partial_carry, freq_term[143:108]);
+    assign freq_save_carry = save_carry(freq_partial_sum, freq_partial_carry, freq_term[143:108]);
+    assign skew_save_sum = save_sum(skew_partial_sum, skew_partial_carry, {4'd0, skew_term[127:96]});
+    assign skew_save_carry = save_carry(skew_partial_sum, skew_partial_carry, {4'd0, skew_term[127:96]});
 
+    // Reduce five times the sum and sixteen times that (eight words) to a carry-save
+    // pair of seventeen times it, leaving a multiply by 257 for the next stage
+    assign freq_five_reduced = reduce_eight(freq_five_term, {freq_five_term[139:108], 4'd0, freq_five_term[103:72], 4'd0, freq_five_term[67:36], 4'd0, freq_five_term[31:0], 4'd0});
+    assign skew_five_reduced = reduce_eight(widen(skew_five_term), widen({skew_five_term[123:96], 4'd0, skew_five_term[91:64], 4'd0, skew_five_term[59:32], 4'd0, skew_five_term[27:0], 4'd0}));
+
+    // Only the group count needs a reset, since no sum is taken while it is zero
     always @(posedge clk) begin
+        freq_sum_save <= {freq_save_carry[21:0], freq_save_sum[21:0]};
+        skew_sum_save <= {skew_save_carry[17:0], skew_save_sum[17:0]};
+        freq_five_save <= freq_five_reduced;
+        skew_five_save <= {skew_five_reduced[67:36], skew_five_reduced[31:0]};
         if (rst) begin
-            freq_sum <= 22'd0;
-            skew_sum <= 18'd0;
-            freq_sum5 <= 25'd0;
-            skew_sum5 <= 21'd0;
             group_count <= 3'd0;
         end else begin
-            freq_sum <= freq_term0 + freq_term1 + freq_term2 + freq_term3;
-            skew_sum <= skew_term0 + skew_term1 + skew_term2 + skew_term3;
-            freq_sum5 <= freq_term_wide0 + freq_term_wide1 + freq_term_wide2 + freq_term_wide3 + (freq_term_wide0 << 2) + (freq_term_wide1 << 2) + (freq_term_wide2 << 2) + (freq_term_wide3 << 2);
-            skew_sum5 <= skew_term_wide0 + skew_term_wide1 + skew_term_wide2 + skew_term_wide3 + (skew_term_wide0 << 2) + (skew_term_wide1 << 2) + (skew_term_wide2 << 2) + (skew_term_wide3 << 2);
             group_count <= {2'd0, counted[0]} + {2'd0, counted[1]} + {2'd0, counted[2]} + {2'd0, counted[3]};
         end
     end
 
-    // Divide by the group count
-    assign freq_wide = {{13{freq_sum5[24]}}, freq_sum5};
-    assign skew_wide = {{13{skew_sum5[20]}}, skew_sum5};
-    assign freq_third = freq_wide + (freq_wide << 4) + (freq_wide << 8) + (freq_wide << 12);
-    assign skew_third = skew_wide + (skew_wide << 4) + (skew_wide << 8) + (skew_wide << 12);
+    // Divide by the group count. A third is 21845 / 2^16 and 21845 = 85 * 257, so the
+    // last step adds the pair and the pair shifted by eight. Sums are exact modulo
+    // 2^36, which covers every product bit that is used.
+    assign freq_sum = freq_sum_save[21:0] + freq_sum_save[43:22];
+    assign skew_sum = skew_sum_save[17:0] + skew_sum_save[35:18];
+    assign freq_third = freq_five_save[35:0] + freq_five_save[71:36] + (freq_five_save[35:0] << 8) + (freq_five_save[71:36] << 8);
+    assign skew_third = skew_five_save[31:0] + skew_five_save[63:32] + (skew_five_save[31:0] << 8) + (skew_five_save[63:32] << 8);
 
     always @(*) begin
         case (group_count)

@@ -23,6 +23,38 @@ model-test:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/long_run.py --short
 
+# CI set, each part in its own output folder
+GROUP_BASE = build/flow/rdch_group/results/asap7/rdch_group/base
+TOP_BASE = build/flow/rdch_top/results/asap7/rdch_top/base
+
+.PHONY: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault
+
+ci: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault
+	@echo "ci: every part passed"
+
+ci-model:
+	$(PYTHON) model/test_model.py
+
+ci-function:
+	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function_rdch_top -j $(JOBS)
+	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design --out build/signoff/ci_function_rdch_group -j $(JOBS)
+
+ci-early-group: ci-place
+	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(JOBS)
+
+ci-early-top: synth-rdch_top
+	$(SIGNOFF) run signoff/rdch_top.toml --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/ci_early_rdch_top -j $(JOBS)
+
+# The floorplan check must fail on a partition with one sample pin moved south
+ci-floorplan-fault: ci-place
+	rm -f build/flow/rdch_group/ci_bad_pin.odb build/flow/rdch_group/logs/asap7/rdch_group/base/ci_floorplan_fault.log
+	RDCH_BAD_SOURCE=$(GROUP_BASE)/3_3_place_gp.odb RDCH_BAD_DB=build/flow/rdch_group/ci_bad_pin.odb \
+	    openroad -exit -no_init -no_splash tests/cases/move_pin.tcl
+	! $(call FLOW_ORFS_RUN,rdch_group) RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=ci_floorplan_fault \
+	    RDCH_CHECK_DB=$(CURDIR)/build/flow/rdch_group/ci_bad_pin.odb
+	grep -q "^FAIL pin_sides" build/flow/rdch_group/logs/asap7/rdch_group/base/ci_floorplan_fault.log
+	@echo "ci: check_floorplan failed on the moved pin, as it must"
+
 # Function checks
 bench:
 	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench --out build/signoff/bench_rdch_top -j $(JOBS)

@@ -116,8 +116,7 @@
   "flow": {
     "config": "flow/rdch_top/config.mk",
     "sdc": [
-      "constraints/rdch_top_func.sdc",
-      "constraints/rdch_top_shift.sdc"
+      "constraints/rdch_top_func.sdc"
     ]
   },
   "goal": {

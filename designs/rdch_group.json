@@ -16,12 +16,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "adc_clk", "period_ns": 7.407, "target_ns": 7.407}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "adc_clk",
+      "period_ns": 7.407,
+      "target_ns": 7.407
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "adc_rst_n", "active": "low", "sync": false}
+    {
+      "port": "adc_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "rdch_top_tb",
@@ -41,17 +57,34 @@
       "views/sram_128x64_2clk.v",
       "tb/rdch_top_tb.sv"
     ],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "instance": "dut.u_group0",
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rdch_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/rdch_group/config.mk", "sdc": ["constraints/rdch_group_func.sdc", "constraints/rdch_group_shift.sdc"]},
-  "goal": {"figure": "bench_track_msps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rdch_group/config.mk",
+    "sdc": [
+      "constraints/rdch_group_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_track_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -116,8 +116,11 @@ timing detector       rdch_ted            PR4 slicer and Mueller-Muller detector
 loop filter           rdch_loop_filter    group phase, frequency, skew, skew rate, track offsets
 ===================== =================== ===========================================
 
-``EQ_TAPS`` is 12. The specification plans 12 and accepts 8 to 16, and the value
-is the one whose partition cell count is nearest 26,000 at the first synthesis.
+``EQ_TAPS`` is 8. The specification plans 12 and accepts 8 to 16, and the
+value is the one whose partition cell count is nearest 26,000. The first
+synthesis at 12 taps gave 47,731 cells (run r01), about 2,400 cells a tap, so
+8 taps is the nearest value in the accepted range. The count at 8 taps is
+given under Sizes and margins.
 
 Pipeline and loop latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -134,24 +137,37 @@ S1    interpolation fractions and Farrow coefficients of both chains
 S2    first Horner step
 S3    second Horner step
 S4    interpolants ``z_on`` and ``z_half``; the equalizer delay line
-S5    equalizer products
+S5    equalizer partial products
 S6    partial sums
-S7    sum
-S8    equalizer output ``y_eq``
-S9    gain product
-S10   gained output ``y_g``
-S11   slicer decision and timing error ``e``
-S12   loop filter products, first step
-S13   loop filter products, second step; group accumulators updated at its end
-S14   phase sum, first step (for the track at S0 two cycles later)
-S15   phase sum, second step
+S7    partial sums
+S8    sum
+S9    equalizer output ``y_eq``
+S10   gain product
+S11   gained output ``y_g``
+S12   slicer decision and timing error ``e``
+S13   loop filter products, first step
+S14   loop filter products, second step; group accumulators updated at its end
+S15   phase sum, first step (for the track at S0 two cycles later)
+S16   phase sum, second step
 ===== =================================================================
 
 The per-track timing loop runs from the interpolator input register (S0) back
-to the interpolation phase register in 16 cycles, which is two slots of the
-same track. The specification allows 18. The event of frame ``f`` first moves
-the phase of every track whose S0 is at or after cycle ``c0 + 16``, which for
-its own track is frame ``f+2``.
+to the interpolation phase register in 17 cycles. The specification allows
+18.
+
+===================================================== ======
+stages                                                cycles
+===================================================== ======
+de-interleave register, interpolator                  5
+equalizer products and adder tree                     5
+gain                                                  2
+slicer and Mueller-Muller detector                    1
+loop filter products                                  2
+phase sum                                             2
+===================================================== ======
+
+The event of frame ``f`` first moves the phase of every track whose S0 is at
+or after cycle ``c0 + 17``, which for its own track is frame ``f+3``.
 
 The group phase accumulator is a one-cycle recurrence. The LMS coefficient
 update is not in the timing loop. The coefficients are read at S4, and the
@@ -187,7 +203,7 @@ taken at the same instant, see the same step. ``Fsel`` is ``vel_head_freq``
 when the velocity feedback is enabled and ``F`` otherwise, and ``Rsel`` is
 ``vel_head_skew`` or ``R`` alike.
 The correction terms ``dTheta``, ``dF``, ``dS``, ``dR`` and ``dO`` are the
-registered products of the event whose S13 is cycle c, and zero in other
+registered products of the event whose S14 is cycle c, and zero in other
 cycles or with the loop disabled. With ``w = 2t - 7`` the position of the
 track across the head and ``e`` the event's timing error:
 
@@ -239,7 +255,7 @@ output uses the new line::
     y_eq = sat10((sum of W[i] * s[i]) >>> 14)
 
 ``W[i]`` are 16-bit coefficients with 1.0 at 16,384. The main tap is
-``m = 2 * (EQ_TAPS / 4)`` (6 for 12 taps). Reset sets ``W[m]`` to 16,384 and
+``m = 2 * (EQ_TAPS / 4)`` (4 for 8 taps). Reset sets ``W[m]`` to 16,384 and
 every other coefficient to 0.
 
 *Gain and slicer.* Each track has a 16-bit unsigned gain ``G`` with 1.0 at
@@ -392,7 +408,7 @@ Coefficient store
 
 ``fakeram_256x64`` holds two coefficient sets, forward and reverse, for all 32
 tracks. Word ``{dir, T[4:0], tap[3:2]}`` holds taps ``4j`` to ``4j+3`` of track
-``T``, tap ``k`` in bits ``16(k mod 4)`` up. With 12 taps, 192 words are used.
+``T``, tap ``k`` in bits ``16(k mod 4)`` up. With 8 taps, 128 words are used.
 
 A turnaround saves the coefficients of every track into the set of the current
 direction, loads the set of the other direction into the partitions and flips

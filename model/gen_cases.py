@@ -8,7 +8,7 @@ import time
 from multiprocessing import Pool
 
 from gen_stimulus import group_words
-from rdch_model import LoopConfig, Partition, TRACKS
+from rdch_model import LOCK_WINDOW, LoopConfig, Partition, TRACKS, main_tap
 from rdch_top_model import deskew_rows
 
 GROUPS = 4
@@ -17,11 +17,13 @@ VARIANTS = 16
 SYMBOLS = 2048
 CORE_START = 700
 COEFFICIENT_LINES = 16
+WINDOW_LINES = 64
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
 
 # Register offsets
 CONTROL = 0x004
+STEP = 0x00C
 TRACK_ENABLE = 0x010
 TRACK_OFFSET = 0x080
 END_OF_LIST = 0xFFF
@@ -29,11 +31,13 @@ END_OF_LIST = 0xFFF
 # Stimulus seeds of groups 0 to 3. The base seeds are ones whose group locks
 # from reset at variant 0, because many start phases end in a false lock of
 # the timing loop. Later variants start at other phases and may not lock,
-# which changes nothing for a bit-exact comparison.
+# which changes nothing for a bit-exact comparison. The lock seeds are ones
+# whose four groups all lock within 300 words in variants 5 to 7.
 SEEDS = {
     "base": [12, 16, 10, 3],
     "turn": [21, 22, 23, 24],
     "core": [31, 32, 33, 34],
+    "lock": [60, 46, 72, 65],
 }
 
 
@@ -50,8 +54,8 @@ def track_offsets():
 
 
 SHAPES = {
-    "A": [-120, 180, -260, 420, -760, -1400, 16384, -1400, -640, 380, -220, 90],
-    "B": [60, -200, 360, -240, -660, -1300, 16384, -1300, -780, 440, -160, 200],
+    "A": [-260, 420, -760, -1400, 16384, -1400, -640, 380],
+    "B": [360, -240, -660, -1300, 16384, -1300, -780, 440],
 }
 
 
@@ -62,7 +66,7 @@ def coefficient_set(name):
     sets = []
     for _ in range(GROUPS * TRACKS):
         taps = [value + rng.randint(-150, 150) for value in shape]
-        taps[6] = 16384
+        taps[main_tap(len(taps))] = 16384
         sets.append(taps)
     return sets
 
@@ -70,11 +74,15 @@ def coefficient_set(name):
 def case_config(name):
     if name == "turn":
         return LoopConfig()
+    if name == "lock":
+        return LoopConfig(loop=True, lms=True, gain=True, ko=13)
     return LoopConfig(loop=True, lms=True, gain=True)
 
 
 def register_writes(config, offsets):
     writes = [(TRACK_OFFSET + 4 * track, offset) for track, offset in enumerate(offsets)]
+    if config.step() != LoopConfig().step():
+        writes.append((STEP, config.step()))
     writes.append((CONTROL, config.control()))
     writes.append((TRACK_ENABLE, 0xFFFFFFFF))
     writes.append((END_OF_LIST, 0))
@@ -87,11 +95,22 @@ def run_variant(job):
     config = case_config(name)
     if coefficients is not None:
         config.coefficients = coefficients
-    streams = Partition(config).run(words[:-2])
+    partition = Partition(config)
+    streams = [[] for _ in range(TRACKS)]
+    windows = []
+
+    # Note the frame that closes each lock window and the flag it leaves
+    for frame, word in enumerate(words[:-2]):
+        closed = partition.events // LOCK_WINDOW
+        partition.step_frame(word, streams)
+        if partition.events // LOCK_WINDOW != closed:
+            windows.append((frame, partition.locked))
     for stream in streams:
         if len(stream) > SYMBOLS:
             raise ValueError(f"{name} group {group}: {len(stream)} symbols exceed {SYMBOLS}")
-    return streams
+    if len(windows) > WINDOW_LINES:
+        raise ValueError(f"{name} group {group}: {len(windows)} lock windows exceed {WINDOW_LINES}")
+    return streams, windows
 
 
 def write_lines(path, lines):
@@ -102,13 +121,21 @@ def write_lines(path, lines):
 def write_streams(folder, suffix, group, results):
     symbols = []
     counts = []
-    for streams in results:
+    for streams, _ in results:
         for stream in streams:
             symbols.extend(f"{value & 0xFF:02X}" for value in stream)
             symbols.extend(["00"] * (SYMBOLS - len(stream)))
             counts.append(f"{len(stream):04X}")
     write_lines(os.path.join(folder, f"sym{suffix}_g{group}.hex"), symbols)
     write_lines(os.path.join(folder, f"count{suffix}_g{group}.hex"), counts)
+
+
+def write_windows(folder, group, results):
+    lines = []
+    for _, windows in results:
+        lines.extend(f"{frame:04X}{int(locked)}" for frame, locked in windows)
+        lines.extend(["FFFF0"] * (WINDOW_LINES - len(windows)))
+    write_lines(os.path.join(folder, f"lock_g{group}.hex"), lines)
 
 
 README = """\
@@ -119,11 +146,14 @@ Cases
   base  loop, LMS and gain control on, velocity feedback off
   turn  open loop (CONTROL 0), with coefficient sets A and B
   core  as base, for a core reset in mid-traffic
+  lock  as base with other seeds and ko = 13 written to STEP, so that all
+        four groups lock early
 
 Every case has {words} converter words per group, K = {variants} variants and
 L = {symbols} symbol lines per track and variant. CORE_START is {core_start}.
-LOOP_SHIFT and STEP are not written, so every case runs on their reset
-values. Track 0 has offset 0 and every other track an offset from 12 to 40.
+LOOP_SHIFT is never written, and STEP only in lock, so the other cases run
+on their reset values. Track 0 has offset 0 and every other track an offset
+from 12 to 40.
 
 Variant k means that the partition accepted words k, k+1 and on, the first
 k having been lost at start-up. In core, variant k starts from the reset
@@ -146,11 +176,16 @@ Files, one hex number per line
                    before the first word
   coefA.hex, coefB.hex (turn)
                    line T*16 + tap is the coefficient (4 digits) of track T;
-                   taps 12 to 15 are 0000
+                   taps 8 to 15 are 0000
   rows.hex (base)  det_data rows for variant 0 in every group (64 digits,
                    bits 8T+7:8T are track T); row n lane T holds symbol
                    n + B - offset_T of track T, with B = {rebase}
   rows_count.hex   number of rows in rows.hex
+  lock_gN.hex (lock)
+                   line k*{window_lines} + w is lock window w of group N in variant k:
+                   the frame (4 digits) in which its 256th event fell, then
+                   the lock flag after it (1 digit); frame f is the word
+                   k + f, and unused lines are FFFF0
 
 rows.hex assumes that the four converter resets are released in the same
 cycle, so that the restart sees every track enabled with every count at 0.
@@ -207,6 +242,8 @@ def main():
             for group in range(GROUPS):
                 results = [streams[(name, suffix, group, variant)] for variant in range(VARIANTS)]
                 write_streams(folder, suffix, group, results)
+                if name == "lock":
+                    write_windows(folder, group, results)
 
         # Coefficient sets
         if name == "turn":
@@ -220,7 +257,7 @@ def main():
         # Deskewed rows, every group at variant 0
         if name == "base":
             tracks = [stream for group in range(GROUPS)
-                      for stream in streams[(name, "", group, 0)]]
+                      for stream in streams[(name, "", group, 0)][0]]
             rebase = max(offsets) + 2
             rows = deskew_rows(tracks, offsets, rebase)
             write_lines(os.path.join(folder, "rows.hex"), [f"{row:064X}" for row in rows])
@@ -229,7 +266,8 @@ def main():
 
     with open(os.path.join(CASES, "README.txt"), "w") as handle:
         handle.write(README.format(words=WORDS, variants=VARIANTS, symbols=SYMBOLS,
-                                   core_start=CORE_START, rebase=max(offsets) + 2))
+                                   core_start=CORE_START, rebase=max(offsets) + 2,
+                                   window_lines=WINDOW_LINES))
     print(f"done in {time.time() - started:.1f} s")
     return 0
 

@@ -6,6 +6,7 @@ from operator import add, mul
 
 TRACKS = 8
 N0 = 104858
+LOOP_CYCLES = 17
 FRAME_STEP = 8 * N0
 PHASE_MASK = (1 << 24) - 1
 MAIN_GAIN = 16384
@@ -74,7 +75,7 @@ class LoopConfig:
     lms_shift: int = 7
     agc_shift: int = 3
     target: int = 64
-    eq_taps: int = 12
+    eq_taps: int = 8
     # The design rounds the LMS update and holds the main tap and both its
     # neighbours. The other settings exist only to show why: free_taps lets
     # every tap adapt, round_lms off floors the update, which pulls every tap
@@ -129,7 +130,7 @@ class Partition:
         self.a_prev = [0] * TRACKS
 
         # Corrections of the last 15 slots, oldest first
-        self.corrections = deque([None] * 15)
+        self.corrections = deque([None] * (LOOP_CYCLES - 1))
 
         # Lock window
         self.window_events = 0

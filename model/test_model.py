@@ -169,7 +169,7 @@ def gain_update_and_clamp():
 def delayed_lms_and_constraint():
     partition = Partition(LoopConfig(lms=True, gain=True), trace=True)
     partition.run(group_words(12, 400))
-    main = main_tap(12)
+    main = main_tap(partition.config.eq_taps)
     events = [event for event in partition.trace if event["track"] == 4]
     by_frame = {event["frame"]: event for event in events}
     delayed = 0
@@ -188,7 +188,7 @@ def delayed_lms_and_constraint():
 
 
 @test
-def loop_latency_is_sixteen_cycles():
+def loop_latency_is_seventeen_cycles():
     words = group_words(12, 80)
     changed = list(words)
     changed[40] ^= 0x40 << 24
@@ -202,11 +202,11 @@ def loop_latency_is_sixteen_cycles():
         runs.append((partition.phases, errors))
     (phases, errors), (other_phases, other_errors) = runs
 
-    # The first changed timing error moves the first phase exactly 16 cycles later
+    # The first changed timing error moves the first phase exactly 17 cycles later
     changed_errors = sorted(c for c in errors if errors[c] != other_errors.get(c))
     check(changed_errors, "the changed sample moved no timing error")
     moved = [c for c in range(len(phases)) if phases[c] != other_phases[c]]
-    check(moved and moved[0] == changed_errors[0] + 16,
+    check(moved and moved[0] == changed_errors[0] + 17,
           f"error changed at cycle {changed_errors[0]}, phase at {moved[:1]}")
 
 

@@ -33,7 +33,7 @@ module rdch_coef_store (
 );
 
     // Equalizer taps per track, as in the partition
-    localparam EQ_TAPS = 12;
+    localparam EQ_TAPS = 8;
 
     localparam [1:0] KIND_WRITE = 2'd1;
     localparam [1:0] KIND_TURN = 2'd2;

@@ -1,7 +1,7 @@
 // Eight-track read channel partition
 
 module rdch_group #(
-    parameter EQ_TAPS = 12
+    parameter EQ_TAPS = 8
 ) (
     input  wire        adc_clk,
     input  wire        adc_rst_n,
@@ -153,13 +153,19 @@ module rdch_group #(
     end
 
     // Count lost converter words
-    wire [16:0] lost_sum = {1'b0, sts_lost_words} + {13'd0, word_lost};
+    // The count of the word taken is registered first, so the saturating add does not
+    // wait for the pop decision.
+    reg  [3:0]  lost_taken;
+    reg  [15:0] lost_count;
+    wire [16:0] lost_sum = {1'b0, lost_count} + {13'd0, lost_taken};
 
     always @(posedge clk_core) begin
         if (rst) begin
-            sts_lost_words <= 16'd0;
-        end else if (pop) begin
-            sts_lost_words <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+            lost_taken <= 4'd0;
+            lost_count <= 16'd0;
+        end else begin
+            lost_taken <= pop ? word_lost : 4'd0;
+            lost_count <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
         end
     end
 
@@ -180,7 +186,7 @@ module rdch_group #(
     reg [3:0]  pending_tap;
     reg [15:0] pending_data;
 
-    wire [2:0] writeback_track = slot + 3'd2;
+    wire [2:0] writeback_track = slot + 3'd7;
     wire       serve = pending & run & ~held & (writeback_track == pending_track);
     wire       refuse = pending & held;
 
@@ -206,20 +212,46 @@ module rdch_group #(
         end
     end
 
+    // Read the coefficient the cycle after write-back, then drive the port from its own
+    // register so that the port register can sit at the edge.
+    reg        served;
+    reg        refused;
+    reg        answer_valid;
+    reg        answer_error;
+    reg [15:0] answer_data;
+
+    always @(posedge clk_core) begin
+        if (rst) begin
+            served <= 1'b0;
+            refused <= 1'b0;
+            answer_valid <= 1'b0;
+            answer_error <= 1'b0;
+            answer_data <= 16'd0;
+        end else begin
+            served <= serve;
+            refused <= refuse;
+            answer_valid <= served | refused;
+            answer_error <= refused;
+            if (served | refused) begin
+                answer_data <= served ? coef_value : 16'd0;
+            end
+        end
+    end
+
     // Datapath
     wire [23:0] phase_s0;
     wire        baud_s3;
-    wire [9:0]  z_on;
-    wire [9:0]  z_half;
-    wire        baud_s8;
-    wire [9:0]  y_eq_s8;
-    wire        baud_s10;
-    wire [9:0]  y_g_s10;
+    wire [12:0] z_on_s4;
+    wire [12:0] z_half_s4;
+    wire        baud_s9;
+    wire [9:0]  y_eq_s9;
     wire        baud_s11;
-    wire [1:0]  decision_s11;
-    wire [10:0] neg_err_s11;
-    wire [11:0] timing_error_s11;
     wire [9:0]  y_g_s11;
+    wire        baud_s12;
+    wire [1:0]  decision_s12;
+    wire [10:0] neg_err_s12;
+    wire [11:0] timing_error_s12;
+    wire [9:0]  y_g_s12;
     wire        lock;
     wire [19:0] freq;
     wire [15:0] skew_rate;
@@ -230,8 +262,8 @@ module rdch_group #(
         .sample(frame[7:0]),
         .phase(phase_s0),
         .baud_s3(baud_s3),
-        .z_on(z_on),
-        .z_half(z_half)
+        .z_on_s4(z_on_s4),
+        .z_half_s4(z_half_s4)
     );
 
     rdch_equalizer #(
@@ -240,14 +272,14 @@ module rdch_group #(
         .clk(clk_run),
         .rst(rst_run),
         .baud_s3(baud_s3),
-        .z_on(z_on),
-        .z_half(z_half),
-        .baud_s8(baud_s8),
-        .y_eq_s8(y_eq_s8),
+        .z_on_s4(z_on_s4),
+        .z_half_s4(z_half_s4),
+        .baud_s9(baud_s9),
+        .y_eq_s9(y_eq_s9),
         .lms_enable(enable_q[1]),
         .lms_shift(lms_shift_q),
-        .baud_s11(baud_s11),
-        .neg_err_s11(neg_err_s11),
+        .baud_s12(baud_s12),
+        .neg_err_s12(neg_err_s12),
         .coef_load(coef_load),
         .coef_tap(pending_tap),
         .coef_data(pending_data),
@@ -257,28 +289,28 @@ module rdch_group #(
     rdch_agc u_agc (
         .clk(clk_run),
         .rst(rst_run),
-        .baud_s8(baud_s8),
-        .y_eq_s8(y_eq_s8),
-        .baud_s10(baud_s10),
-        .y_g_s10(y_g_s10),
+        .baud_s9(baud_s9),
+        .y_eq_s9(y_eq_s9),
+        .baud_s11(baud_s11),
+        .y_g_s11(y_g_s11),
         .agc_enable(enable_q[2]),
         .agc_shift(agc_shift_q),
         .target(target_q),
-        .baud_s11(baud_s11),
-        .decision_s11(decision_s11)
+        .baud_s12(baud_s12),
+        .decision_s12(decision_s12)
     );
 
     rdch_ted u_ted (
         .clk(clk_run),
         .rst(rst_run),
-        .baud_s10(baud_s10),
-        .y_g_s10(y_g_s10),
-        .target(target_q),
         .baud_s11(baud_s11),
-        .decision_s11(decision_s11),
-        .neg_err_s11(neg_err_s11),
-        .timing_error_s11(timing_error_s11),
         .y_g_s11(y_g_s11),
+        .target(target_q),
+        .baud_s12(baud_s12),
+        .decision_s12(decision_s12),
+        .neg_err_s12(neg_err_s12),
+        .timing_error_s12(timing_error_s12),
+        .y_g_s12(y_g_s12),
         .lock(lock)
     );
 
@@ -286,8 +318,8 @@ module rdch_group #(
         .clk(clk_run),
         .rst(rst_run),
         .slot(slot),
-        .baud_s11(baud_s11),
-        .timing_error_s11(timing_error_s11),
+        .baud_s12(baud_s12),
+        .timing_error_s12(timing_error_s12),
         .loop_enable(enable_q[0]),
         .velocity_enable(enable_q[3]),
         .kp(kp_q),
@@ -303,8 +335,8 @@ module rdch_group #(
     );
 
     // Output port registers
-    wire eq_event = run & baud_s11;
-    wire y_g_in_range = (y_g_s11[9:7] == 3'b000) | (y_g_s11[9:7] == 3'b111);
+    wire eq_event = run & baud_s12;
+    wire y_g_in_range = (y_g_s12[9:7] == 3'b000) | (y_g_s12[9:7] == 3'b111);
 
     always @(posedge clk_core) begin
         if (rst) begin
@@ -314,20 +346,20 @@ module rdch_group #(
             coef_resp_valid <= 1'b0;
             coef_resp_error <= 1'b0;
             coef_resp_data <= 16'd0;
+            sts_lost_words <= 16'd0;
             vel_group_freq <= 20'd0;
             vel_group_skew <= 16'd0;
             sts_lock <= 1'b0;
         end else begin
             eq_valid <= eq_event;
             if (eq_event) begin
-                eq_track <= slot + 3'd5;
-                eq_data <= y_g_in_range ? y_g_s11[7:0] : {y_g_s11[9], {7{~y_g_s11[9]}}};
+                eq_track <= slot + 3'd4;
+                eq_data <= y_g_in_range ? y_g_s12[7:0] : {y_g_s12[9], {7{~y_g_s12[9]}}};
             end
-            coef_resp_valid <= serve | refuse;
-            coef_resp_error <= refuse;
-            if (serve | refuse) begin
-                coef_resp_data <= serve ? coef_value : 16'd0;
-            end
+            coef_resp_valid <= answer_valid;
+            coef_resp_error <= answer_error;
+            coef_resp_data <= answer_data;
+            sts_lost_words <= lost_count;
             vel_group_freq <= freq;
             vel_group_skew <= skew_rate;
             sts_lock <= lock;

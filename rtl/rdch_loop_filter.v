@@ -4,8 +4,8 @@ module rdch_loop_filter (
     input  wire        clk,
     input  wire        rst,
     input  wire [2:0]  slot,
-    input  wire        baud_s11,
-    input  wire [11:0] timing_error_s11,
+    input  wire        baud_s12,
+    input  wire [11:0] timing_error_s12,
     input  wire        loop_enable,
     input  wire        velocity_enable,
     input  wire [4:0]  kp,
@@ -22,26 +22,44 @@ module rdch_loop_filter (
 
     localparam [23:0] FRAME_STEP = 24'd838864;
 
-    // Head position w = 2t - 7 of the tracks at S11 and S14
-    wire [2:0] track_s11 = slot + 3'd5;
-    wire [2:0] track_s14 = slot + 3'd2;
-    wire signed [3:0] position_s11 = {~track_s11[2], track_s11[1:0], 1'b1};
-    wire signed [3:0] position_s14 = {~track_s14[2], track_s14[1:0], 1'b1};
-
-    // S12 error and error times position
-    wire signed [11:0] timing_error = timing_error_s11;
-    reg         update_s12;
-    reg  [11:0] error_s12;
-    reg  [15:0] error_w_s12;
+    // Decode the slot one run cycle ahead
+    // The slot advances with every run cycle, so each decode is taken from the slot
+    // after this one and registered, which keeps the decode and its fanout out of the
+    // accumulator and phase sum paths. Reset values are those of slot 0.
+    // Head position w = 2t - 7 is that of the event's track at S12 and of the track
+    // whose phase is summed, which reaches S0 two cycles later.
+    wire [2:0] track_s12_ahead = slot + 3'd5;
+    wire [2:0] track_next_ahead = slot + 3'd3;
+    reg              frame_step;
+    reg signed [3:0] position_s12;
+    reg signed [3:0] position_next;
 
     always @(posedge clk) begin
-        error_s12 <= timing_error_s11;
-        error_w_s12 <= timing_error * position_s11;
+        if (rst) begin
+            frame_step <= 1'b0;
+            position_s12 <= 4'b0001;
+            position_next <= 4'b1101;
+        end else begin
+            frame_step <= slot == 3'd4;
+            position_s12 <= {~track_s12_ahead[2], track_s12_ahead[1:0], 1'b1};
+            position_next <= {~track_next_ahead[2], track_next_ahead[1:0], 1'b1};
+        end
     end
 
-    // S13 corrections, zero without an event
-    wire signed [21:0] error_scaled = {error_s12, 10'd0};
-    wire signed [25:0] error_w_scaled = {error_w_s12, 10'd0};
+    // S13 error and error times position
+    wire signed [11:0] timing_error = timing_error_s12;
+    reg         update_s13;
+    reg  [11:0] error_s13;
+    reg  [15:0] error_w_s13;
+
+    always @(posedge clk) begin
+        error_s13 <= timing_error_s12;
+        error_w_s13 <= timing_error * position_s12;
+    end
+
+    // S14 corrections, zero without an event
+    wire signed [21:0] error_scaled = {error_s13, 10'd0};
+    wire signed [25:0] error_w_scaled = {error_w_s13, 10'd0};
     wire signed [21:0] theta_term = error_scaled >>> kp;
     wire signed [21:0] freq_term = error_scaled >>> ki;
     wire signed [21:0] offset_term = error_scaled >>> ko;
@@ -56,19 +74,19 @@ module rdch_loop_filter (
 
     always @(posedge clk) begin
         if (rst) begin
-            update_s12 <= 1'b0;
+            update_s13 <= 1'b0;
             d_theta <= 22'd0;
             d_freq <= 22'd0;
             d_offset <= 22'd0;
             d_skew <= 26'd0;
             d_rate <= 26'd0;
         end else begin
-            update_s12 <= baud_s11 & loop_enable;
-            d_theta <= update_s12 ? theta_term : 22'd0;
-            d_freq <= update_s12 ? freq_term : 22'd0;
-            d_offset <= update_s12 ? offset_term : 22'd0;
-            d_skew <= update_s12 ? skew_term : 26'd0;
-            d_rate <= update_s12 ? rate_term : 26'd0;
+            update_s13 <= baud_s12 & loop_enable;
+            d_theta <= update_s13 ? theta_term : 22'd0;
+            d_freq <= update_s13 ? freq_term : 22'd0;
+            d_offset <= update_s13 ? offset_term : 22'd0;
+            d_skew <= update_s13 ? skew_term : 26'd0;
+            d_rate <= update_s13 ? rate_term : 26'd0;
         end
     end
 
@@ -81,7 +99,6 @@ module rdch_loop_filter (
     // Step the phase and skew once a frame, at the end of slot 5
     // That edge falls between the phase reads of track 7 and track 0, so
     // every track of a frame sees the same step.
-    wire        frame_step = (slot == 3'd5);
     wire [23:0] theta_step = frame_step ? FRAME_STEP + {{5{freq_select[19]}}, freq_select[19:1]} : 24'd0;
     wire [26:0] skew_step = frame_step ? {{12{rate_select[15]}}, rate_select[15:1]} : 27'd0;
 
@@ -108,16 +125,17 @@ module rdch_loop_filter (
         end
     end
 
-    // Track offsets, updated at S13 and read for the phase at S14
+    // Track offsets
+    // The event at S14 and the phase sum serve the same track, so both read
+    // position 0, and the sum sees the offset before this cycle's correction.
     wire [127:0] offset_slots;
-    wire [15:0]  offset_s14 = offset_slots[15:0];
-    wire [15:0]  offset_s13 = offset_slots[31:16];
-    wire [22:0]  offset_sum = {{7{offset_s13[15]}}, offset_s13} + {d_offset[21], d_offset};
+    wire [15:0]  offset_next = offset_slots[15:0];
+    wire [22:0]  offset_sum = {{7{offset_next[15]}}, offset_next} + {d_offset[21], d_offset};
     wire         offset_in_range = (offset_sum[22:15] == 8'h00) | (offset_sum[22:15] == 8'hFF);
 
     rdch_track_ring #(
         .WIDTH(16),
-        .WRITE(0)
+        .WRITE(7)
     ) u_offset (
         .clk(clk),
         .rst(rst),
@@ -133,35 +151,36 @@ module rdch_loop_filter (
     //   S2     H2
     //   S3     H1
     //   S4     z_on, z_half in the delay line
-    //   S5     equalizer products
-    //   S6     partial sums
-    //   S7     sum
-    //   S8     y_eq
-    //   S9     gain product
-    //   S10    y_g
-    //   S11    decision, e
-    //   S12    e, e * w
-    //   S13    shifted corrections
-    //   S14    Theta, F, S, R, O[t] with the correction
-    //   S15    Theta + O[t], S * w
-    //   S16    phase of the same track two frames later, in S0
+    //   S5     carry-save products of each group of four taps
+    //   S6     carry-save sum
+    //   S7     low half of the sum
+    //   S8     sum
+    //   S9     y_eq
+    //   S10    gain product
+    //   S11    y_g
+    //   S12    decision, e
+    //   S13    e, e * w
+    //   S14    shifted corrections
+    //   S15    Theta, F, S, R, O[t] with the correction
+    //   S16    Theta + O[t], S * w
+    //   S17    phase in S0 of the track one slot on
     //
-    // 16 cycles against the specification's limit of 18.
+    // 17 cycles against the specification's limit of 18.
 
     // Phase sum for the track at S0 two cycles later
     wire signed [19:0] skew_signed = skew;
-    reg  [23:0] base_s15;
-    reg  [23:0] skew_w_s15;
+    reg  [23:0] base_s16;
+    reg  [23:0] skew_w_s16;
 
     always @(posedge clk) begin
         if (rst) begin
-            base_s15 <= 24'd0;
-            skew_w_s15 <= 24'd0;
+            base_s16 <= 24'd0;
+            skew_w_s16 <= 24'd0;
             phase_s0 <= 24'd0;
         end else begin
-            base_s15 <= theta + {{8{offset_s14[15]}}, offset_s14};
-            skew_w_s15 <= skew_signed * position_s14;
-            phase_s0 <= base_s15 + skew_w_s15;
+            base_s16 <= theta + {{8{offset_next[15]}}, offset_next};
+            skew_w_s16 <= skew_signed * position_next;
+            phase_s0 <= base_s16 + skew_w_s16;
         end
     end
 

@@ -4,7 +4,7 @@ design = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_synth.v"
+synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_2_yosys.v"
 odb = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.odb"
 gds = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.gds"
 
@@ -22,6 +22,27 @@ sdc = ["constraints/rdch_top_shift.sdc"]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Scan ports in functional mode, and every port in scan shift
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["adc_data*", "s_axi_*", "det_ready", "scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["s_axi_*", "det_valid", "det_data*", "scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 1.0]
 
 # Macros
 [[macro]]

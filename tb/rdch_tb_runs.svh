@@ -3,7 +3,7 @@
   localparam logic [31:0] LOOP_SHIFT_RESET = 32'h0A070A04;
   localparam logic [31:0] STEP_RESET = 32'h40030709;
   localparam logic [31:0] ID_VALUE = 32'h52444331;
-  localparam int TAPS = 12;
+  localparam int TAPS = 8;
   localparam int SWITCH_MARGIN = 16;
 
   logic [16:0] coef_expected [2][0:511];
@@ -847,7 +847,7 @@
     end
     check(seen_busy, "TURN never read busy after a turnaround was started");
 
-    // Taps 12 to 15 are unused, so neither the save nor the load writes this word.
+    // Taps 8 to 15 are unused, so neither the save nor the load writes this word.
     phase("AXI write to an unused coefficient word while TURN reads busy");
     spare_addr = coef_addr(1, 5, 3, 0);
     spare_data = 32'h13572468;

@@ -33,10 +33,10 @@ source /opt/signoff/sdc.tcl
 # setup. Outputs are split the same way. The minimum is 0, so hold is fixed
 # here for the fastest path the top can build.
 set core_edge [at_mean_arrival clk_core]
-set core_inputs [get_ports {vel_head_freq[*] vel_head_skew[*] coef_req_* cfg_*}]
+set core_inputs [get_ports {core_rst_n vel_head_freq[*] vel_head_skew[*] coef_req_* cfg_*}]
 set core_outputs [get_ports {eq_* vel_group_freq[*] vel_group_skew[*] coef_resp_* sts_*}]
 
-# Velocity, coefficient, configuration and status
+# Core reset, velocity, coefficient, configuration and status
 set_input_delay {*}$core_edge -max 533 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs
 set_output_delay {*}$core_edge -max 533 $core_outputs
@@ -64,16 +64,12 @@ set_input_delay {*}$adc_edge -min 0 [get_ports {scan_in[4]}]
 set_output_delay {*}$adc_edge -max 533 [get_ports {scan_out[4]}]
 set_output_delay {*}$adc_edge -min 0 [get_ports {scan_out[4]}]
 
-# Resets
-# core_rst_n leaves a top register one cycle away, so it gets the 533 ps of the
-# other core inputs as an unclocked delay and must arrive within the cycle.
-# adc_rst_n is asynchronous and must reach the reset synchronizer within one
-# converter cycle. Both have no hold check because reset release is synchronized
-# or registered on the receiving side.
-set_input_delay 533 [get_ports core_rst_n]
+# Converter reset
+# core_rst_n is a registered synchronous reset from the top and is timed with
+# the other core inputs above. adc_rst_n is asynchronous: it has no clock, must
+# reach the reset synchronizer within one converter cycle, and has no hold
+# check because the synchronizer releases it on adc_clk.
 set_input_delay 0 [get_ports adc_rst_n]
-set_max_delay -ignore_clock_latency 888.9 -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 7407 -from [get_ports adc_rst_n]
 set_false_path -hold -from [get_ports adc_rst_n]
 

@@ -1,0 +1,97 @@
+# Physical flow targets
+
+RDCH_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_DIR := $(RDCH_ROOT)/flow
+FLOW_BUILD := $(RDCH_ROOT)/build/flow
+RTL_FILES ?= $(if $(wildcard $(RDCH_ROOT)/rtl/files.f),$(addprefix $(RDCH_ROOT)/,$(shell sed -e 's/\#.*//' $(RDCH_ROOT)/rtl/files.f)),$(wildcard $(RDCH_ROOT)/rtl/*.v))
+
+# Flow settings for every level
+# The platform overwrites DONT_USE_CELLS, so the list goes on make's command
+# line. DFFHQx4 is barred because it has no scan twin.
+FLOW_CORES ?= 8
+FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+FLOW_RUN = FLOW_CORES=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES)' $(FLOW_DIR)/run_stage.sh
+
+# Inputs of each stage
+FLOW_VIEW_FILES = $(wildcard $(RDCH_ROOT)/views/*.lef $(RDCH_ROOT)/views/*.lib)
+FLOW_GROUP_ABSTRACT = $(FLOW_BUILD)/rdch_group/abstract
+FLOW_SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/synth.mk \
+	$(FLOW_DIR)/$(1)/flow.sdc $(RDCH_ROOT)/constraints/$(1)_func.sdc
+FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/$(1)/floorplan.mk $(FLOW_DIR)/$(1)/die_area.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
+	$(FLOW_DIR)/scan_swap.tcl
+FLOW_PDN_INPUTS = $(FLOW_DIR)/$(1)/pdn.tcl
+FLOW_GPLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/supplies.tcl
+FLOW_PLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk
+
+# Stage rules for one level
+# $(1) level, $(2) extra synthesis inputs, $(3) stage the synthesis waits for
+define FLOW_LEVEL
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1)
+
+synth-$(1): $(3)
+	@$(FLOW_RUN) $(1) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
+	    do-yosys-canonicalize do-yosys do-1_synth
+
+floorplan-$(1): synth-$(1)
+	@$(FLOW_RUN) $(1) floorplan synth "$(call FLOW_FLOORPLAN_INPUTS,$(1))" \
+	    do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+pdn-$(1): floorplan-$(1)
+	@$(FLOW_RUN) $(1) pdn floorplan "$(call FLOW_PDN_INPUTS,$(1))" \
+	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+gplace-$(1): pdn-$(1)
+	@$(FLOW_RUN) $(1) gplace pdn "$(call FLOW_GPLACE_INPUTS,$(1))" \
+	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+place-$(1): gplace-$(1)
+	@$(FLOW_RUN) $(1) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
+	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+endef
+
+$(eval $(call FLOW_LEVEL,rdch_group,,))
+$(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch_group.lef $(FLOW_GROUP_ABSTRACT)/rdch_group_ss.lib $(FLOW_GROUP_ABSTRACT)/rdch_group_ff.lib,abstract-rdch_group))
+
+# Partition abstract for the top
+# It is written from the placed partition until the partition is routed, so
+# every top figure that rests on it is an estimate.
+.PHONY: abstract-rdch_group
+abstract-rdch_group: place-rdch_group
+	@$(FLOW_RUN) rdch_group abstract place "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
+	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/3_place.odb RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
+
+# Run a script in a level's ORFS environment
+FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/$(1) RDCH_ROOT=$(RDCH_ROOT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)' run
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+FLOW_LOGS = $(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base
+
+# CI through global placement of the partition
+.PHONY: ci-place
+ci-place: gplace-rdch_group
+	$(call FLOW_ORFS_RUN,rdch_group) RUN_SCRIPT=$(FLOW_DIR)/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	    RDCH_CHECK_DB=$(call FLOW_RESULTS,rdch_group)/3_3_place_gp.odb
+	$(call FLOW_ORFS_RUN,rdch_group) RUN_SCRIPT=$(RDCH_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    RDCH_CHECK_DB=$(call FLOW_RESULTS,rdch_group)/3_3_place_gp.odb
+
+# Floorplan and scan check on a level's placed database
+.PHONY: check-floorplan-rdch_group check-floorplan-rdch_top
+check-floorplan-rdch_group: place-rdch_group
+	$(call FLOW_ORFS_RUN,rdch_group) RUN_SCRIPT=$(RDCH_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    RDCH_CHECK_DB=$(call FLOW_RESULTS,rdch_group)/3_place.odb
+
+check-floorplan-rdch_top: place-rdch_top
+	$(call FLOW_ORFS_RUN,rdch_top) RUN_SCRIPT=$(RDCH_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	    RDCH_CHECK_DB=$(call FLOW_RESULTS,rdch_top)/3_place.odb
+
+# Show the floorplan check failing on a partition with one sample pin moved south
+.PHONY: check-floorplan-bad-pin
+check-floorplan-bad-pin: place-rdch_group
+	rm -f $(FLOW_BUILD)/rdch_group/bad_pin.odb $(call FLOW_LOGS,rdch_group)/check_floorplan_bad_pin.log
+	RDCH_BAD_SOURCE=$(call FLOW_RESULTS,rdch_group)/3_place.odb RDCH_BAD_DB=$(FLOW_BUILD)/rdch_group/bad_pin.odb \
+	    openroad -exit -no_init -no_splash $(RDCH_ROOT)/tests/cases/move_pin.tcl
+	! $(call FLOW_ORFS_RUN,rdch_group) RUN_SCRIPT=$(RDCH_ROOT)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad_pin \
+	    RDCH_CHECK_DB=$(FLOW_BUILD)/rdch_group/bad_pin.odb
+	grep -q "^FAIL pin_sides" $(call FLOW_LOGS,rdch_group)/check_floorplan_bad_pin.log
+	@echo "check_floorplan failed on the moved pin, as it must"

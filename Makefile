@@ -42,7 +42,8 @@ ci-function:
 ci-early-group: ci-place
 	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(JOBS)
 
-ci-early-top: synth-rdch_top
+ci-early-top: abstract-rdch_group
+	$(MAKE) synth-rdch_top
 	$(SIGNOFF) run signoff/rdch_top.toml --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/ci_early_rdch_top -j $(JOBS)
 
 # The floorplan check must fail on a partition with one sample pin moved south

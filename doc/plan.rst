@@ -462,6 +462,38 @@ partition footprints over the core area, and starts at 54%.
 The static IR-drop limit of 3% per rail is shared out as 1% to the partition
 and 2% to the top, since the drops of the levels add.
 
+Sizes and margins
+-----------------
+
+The figures below are from the placed partition of run r03 and the placed top
+of run r04. Every figure at the top rests on the abstract SRAM views and on
+an abstract of the unrouted partition, so it is an estimate.
+
+The partition synthesizes to 35,839 cells and 4,725 um2 at ``EQ_TAPS`` = 8,
+against the plan's 26,000 cells. At 52% the core needs 9,090 um2, which as a
+2:1 rectangle is 134.8 by 67.4 um, and the die with its margins is 137.2 by
+68.6 um. Placement and repair take the core to 55%.
+
+Its north edge carries the 66 sample pins, one every 2.1 um, and its south edge
+the other 206, one every 0.67 um, which uses one M5 track in 14. The south
+third of the partition is a band 22.9 um high with about 357 M6 tracks. The
+widest bus across one partition carries the two outer groups' frequency and
+skew words and the broadcast head velocity, 108 wires, so the band leaves the
+top room to space them.
+
+The per-track timing loop takes 17 of its 18 cycles (see Pipeline and loop
+latency), and the velocity loop 6 of its 10. The static IR drop of 3% per
+rail is shared as 1% to the partition and 2% to the top.
+
+The top synthesizes to 34,486 cells, of which 34,473 are its own logic and the
+rest its nine SRAMs and four partitions, against the plan's 14,000. Its own
+cells take 4,353 um2 and the SRAMs and partition footprints 42,997 um2, so at
+54% by the plan's definition the core needs 87,712 um2. The width is set by
+the row, four partitions of 137.2 um and three channels of 11.88 um, so the
+core is 584.3 by 150.1 um and the die 586.9 by 151.2 um. The north edge
+carries the 264 sample pins, one every 2.2 um, and the south edge the other
+422, one every 1.4 um.
+
 Clock trees
 -----------
 

@@ -29,7 +29,7 @@ modes = ["func"]
 input_ns = [0.0, 3.3]
 
 [[timing.port]]
-name = ["vel_head_*", "coef_req_*", "cfg_*", "scan_in*"]
+name = ["vel_head_*", "coef_req_*", "cfg_*", "scan_in*", "core_rst_n"]
 modes = ["func"]
 input_ns = [0.0, 0.533]
 
@@ -42,7 +42,6 @@ output_ns = [0.0, 0.533]
 name = ["adc_data*", "vel_head_*", "coef_req_*", "cfg_*", "scan_in*", "core_rst_n"]
 modes = ["shift"]
 input_ns = [0.0, 2.0]
-optional = true
 
 [[timing.port]]
 name = ["eq_*", "vel_group_*", "coef_resp_*", "sts_*", "scan_out*"]

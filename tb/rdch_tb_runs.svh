@@ -958,15 +958,17 @@
       lane_close(lane, 0, level);
     end
 
-    phase("wait for a locked group");
+    // The lock case's seeds let all four groups lock within 300 words, so the
+    // average below must count every group.
+    phase("wait for all four groups to lock");
     start = $realtime;
     forever begin
       reg_read(REG_GROUP_STATUS, value);
-      if ((value & 32'h01010101) != 0) begin
+      if ((value & 32'h01010101) == 32'h01010101) begin
         break;
       end
       if ($realtime - start > 15000.0) begin
-        fail_now($sformatf("no group reports lock 15 us after start-up (GROUP_STATUS %08h)", value));
+        fail_now($sformatf("not every group reports lock 15 us after start-up (GROUP_STATUS %08h)", value));
       end
       #100.0;
     end

@@ -53,7 +53,8 @@ fi
 rm -f "$stamps/$stage.sha"
 echo "[$level $stage] running: $*"
 start=$(date +%s)
-make --no-print-directory -f "$FLOW_HOME/Makefile" \
+# The ORFS steps depend on each other in order, so they never run in parallel.
+make --no-print-directory -j 1 -f "$FLOW_HOME/Makefile" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" \
     WORK_HOME="$work" \
     RDCH_ROOT="$root" \

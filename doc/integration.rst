@@ -53,6 +53,17 @@ rows that TRACK_JOIN reports, but its samples no longer line up with those of
 the other groups until you re-offset its tracks. Write 1 to the
 alignment-lost bit once you have done so.
 
+A group whose converter stays in reset for more than about 2 us falls more
+than 256 rows behind the others. Its enabled tracks then hold the level and
+every later row overflows, so disable that group's tracks in TRACK_ENABLE
+while its converter is in reset and re-offset them before you enable them
+again.
+
+The timing loop acquires from reset without a preamble. With the reference
+model's stimulus, 42 of 64 start phases reach lock within 2,000 frames and
+the others settle in a false lock near half a symbol, so watch the lock bits
+and restart a group that does not lock.
+
 ROWS_DROPPED counts rows lost to detector stalls. After a stall the rows are
 renumbered, so the detector sees consecutive rows with a gap in time, never a
 repeated or partly written row.

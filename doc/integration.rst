@@ -60,7 +60,8 @@ while its converter is in reset and re-offset them before you enable them
 again.
 
 The timing loop acquires from reset without a preamble. With the reference
-model's stimulus, 42 of 64 start phases reach lock within 2,000 frames and
+model's stimulus, 42 of 64 start phases reach lock within 2,000 frames
+(``model/lock_survey.py``), and
 the others settle in a false lock near half a symbol, so watch the lock bits
 and restart a group that does not lock.
 

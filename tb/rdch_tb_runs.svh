@@ -168,9 +168,13 @@
 
   // The first restart takes B as the largest offset plus 2, since every count is still 0
   task automatic start_up_end(input bit open_lanes);
+    release_converters();
+    number_first_rows(open_lanes);
+  endtask
+
+  task automatic number_first_rows(input bit open_lanes);
     int row;
     int b;
-    release_converters();
     phase("wait for the first row");
     wait_rows(0, 1, 20000.0, "after start-up");
     read_rebase(row, b);
@@ -570,7 +574,12 @@
 
     phase("hold det_ready low for 4 us");
     ready_mode = READY_HELD;
-    #4000.0;
+    #3900.0;
+
+    // The buffer overflows about 2.4 us into the stall and cannot drain while det_ready
+    // is low, so the numbering must still hold.
+    phase("check that no restart comes before the buffer drains");
+    expect_no_restart();
     ready_mode = READY_ALWAYS;
 
     phase("wait for the restart after the overflow");
@@ -696,6 +705,16 @@
     lane_close(lowest_lane, 0, level);
     wait_leave(lowest_lane);
     wait_rows(0, seg_rows[0] + 80, 20000.0, "with the lowest track disabled");
+
+    // Track 15 then waits below the level, and the level must hold until its row reaches it.
+    phase("lower the offset of track 15 below every other enabled track");
+    reg_read(REG_TRACK_JOIN + 12'(4 * 15), value);
+    read_level(level);
+    check(lowest_offset() >= 8, $sformatf("lowest offset %0d leaves no room below it", lowest_offset()));
+    reg_write(REG_TRACK_OFFSET + 12'(4 * 15), lowest_offset() - 8);
+    lane_close(15, 0, level);
+    rejoin_and_open(15, level, int'(value), "its offset was lowered below every other");
+    wait_rows(0, seg_rows[0] + 60, 20000.0, "after track 15 joined");
 
     // Its row stays below the level, so by the join rule it may never rejoin. If it
     // does, it must do so at or above the level and aligned.
@@ -880,6 +899,108 @@
     rows_minimum = 400;
   endtask
 
+  // Lock flags of every group against the model's windows
+
+  localparam int LOCK_WINDOWS = 64;
+  localparam int LOCK_SAMPLES = 2048;
+  localparam int LOCK_LATENCY_WORDS = 8;
+
+  logic [19:0] lock_windows [0:4*VARIANTS*LOCK_WINDOWS-1];
+  int lock_first_word [LOCK_SAMPLES][4];
+  int lock_last_word [LOCK_SAMPLES][4];
+  logic [31:0] lock_status [LOCK_SAMPLES];
+  int lock_sample_count;
+
+  // Lock flag in force once frame f has been processed
+  function automatic int lock_flag(input int group, input int k, input int frame);
+    logic [19:0] line;
+    int flag;
+    flag = 0;
+    for (int w = 0; w < LOCK_WINDOWS; w++) begin
+      line = lock_windows[(group * VARIANTS + k) * LOCK_WINDOWS + w];
+      if (line == 20'hFFFF0 || int'(line[19:4]) > frame) begin
+        break;
+      end
+      flag = int'(line[0]);
+    end
+    return flag;
+  endfunction
+
+  // Judge each sample whose whole word span lies in one lock window
+  function automatic void check_lock_samples();
+    int k;
+    int first_frame;
+    int last_frame;
+    int flag;
+    bit steady;
+    int judged [4][2];
+    for (int g = 0; g < 4; g++) begin
+      judged[g][0] = 0;
+      judged[g][1] = 0;
+      if (!group_k_known[0][g]) begin
+        find_variant(0, g);
+      end
+      k = group_k[0][g];
+      for (int i = 0; i < lock_sample_count; i++) begin
+        first_frame = lock_first_word[i][g] - 1 - k - LOCK_LATENCY_WORDS;
+        last_frame = lock_last_word[i][g] - 1 - k;
+        flag = lock_flag(g, k, first_frame);
+        steady = 1;
+        for (int f = first_frame + 1; f <= last_frame; f++) begin
+          if (lock_flag(g, k, f) != flag) begin
+            steady = 0;
+          end
+        end
+        if (!steady) begin
+          continue;
+        end
+        judged[g][flag]++;
+        check(int'(lock_status[i][8 * g]) == flag,
+              $sformatf("group %0d lock reads %0d between converter words %0d and %0d, the model gives %0d (k = %0d)",
+                        g, lock_status[i][8 * g], lock_first_word[i][g], lock_last_word[i][g], flag, k));
+      end
+      note($sformatf("group %0d: lock judged in %0d samples while unlocked and %0d while locked",
+                     g, judged[g][0], judged[g][1]));
+      check(judged[g][0] >= 4 && judged[g][1] >= 4,
+            $sformatf("group %0d lock was judged in too few samples on one side", g));
+    end
+  endfunction
+
+  // Start up on the lock case and sample GROUP_STATUS while the groups acquire
+  task automatic start_up_lock();
+    string path;
+    logic [31:0] value;
+    start_up_begin("lock", 0);
+    for (int i = 0; i < 4 * VARIANTS * LOCK_WINDOWS; i++) begin
+      lock_windows[i] = 20'hFFFF0;
+    end
+    for (int g = 0; g < 4; g++) begin
+      path = case_file($sformatf("lock_g%0d.hex", g));
+      if (file_lines(path) != VARIANTS * LOCK_WINDOWS) begin
+        fail_now($sformatf("%s does not hold %0d windows", path, VARIANTS * LOCK_WINDOWS));
+      end
+      $readmemh(path, lock_windows, g * VARIANTS * LOCK_WINDOWS, (g + 1) * VARIANTS * LOCK_WINDOWS - 1);
+    end
+    release_converters();
+
+    // The reads run back to back, and each one notes the converter words before and after it.
+    phase("sample GROUP_STATUS up to converter word 420");
+    lock_sample_count = 0;
+    while (adc_index[0] < 420 && lock_sample_count < LOCK_SAMPLES) begin
+      for (int g = 0; g < 4; g++) begin
+        lock_first_word[lock_sample_count][g] = adc_index[g];
+      end
+      reg_read(REG_GROUP_STATUS, value);
+      for (int g = 0; g < 4; g++) begin
+        lock_last_word[lock_sample_count][g] = adc_index[g];
+      end
+      lock_status[lock_sample_count] = value;
+      lock_sample_count++;
+    end
+    note($sformatf("%0d samples, GROUP_STATUS %08h at the end", lock_sample_count, value));
+    number_first_rows(1);
+  endtask
+
   // velocity: head velocity from the locked groups
 
   function automatic longint sign_extend(input logic [31:0] value, input int bits);
@@ -945,8 +1066,10 @@
     longint slack [2];
     bit exact_done;
     bit running_done;
+    bit subset_found;
+    int count;
     realtime start;
-    start_up("base", 1, 1);
+    start_up_lock();
     wait_rows(0, 100, 20000.0, "after start-up");
 
     phase("enable the velocity feedback");
@@ -1028,8 +1151,13 @@
     phase("hold the loop and compare exactly");
     reg_write(REG_CONTROL, (cfg_control & ~32'h1) | 32'h8);
     #300.0;
+    // The groups then lose lock one window at a time, so the average is compared at
+    // several points, each with its own set of locked groups.
     exact_done = 0;
-    for (int attempt = 0; attempt < 3 && !exact_done; attempt++) begin
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      if (attempt > 0) begin
+        #200.0;
+      end
       sample_velocity(status_first, status_last, freq, skew, head_freq, head_skew);
       if ((status_first & 32'h01010101) != (status_last & 32'h01010101)) begin
         continue;
@@ -1055,7 +1183,29 @@
         check(head_skew == head_average(sum[0][1], locked),
               $sformatf("HEAD_SKEW %0d, average of %0d locked groups is %0d", head_skew, locked, head_average(sum[0][1], locked)));
       end else begin
-        note("no group locked with the loop held, so the head values only hold");
+        // The head values hold from the last cycle in which a group was locked, and F and R
+        // have not moved since the loop was held, so some set of groups must give both.
+        subset_found = 0;
+        for (int subset = 1; subset < 16; subset++) begin
+          count = 0;
+          sum[1][0] = 0;
+          sum[1][1] = 0;
+          for (int n = 0; n < 4; n++) begin
+            if (subset[n]) begin
+              count++;
+              sum[1][0] += freq[0][n];
+              sum[1][1] += skew[0][n];
+            end
+          end
+          if (head_freq == head_average(sum[1][0], count) && head_skew == head_average(sum[1][1], count)) begin
+            note($sformatf("no group locked with the loop held, and the head values hold the average of groups %04b",
+                           subset[3:0]));
+            subset_found = 1;
+            break;
+          end
+        end
+        check(subset_found, $sformatf("no group locked, and HEAD_FREQ %0d with HEAD_SKEW %0d is the average of no set of groups",
+                                      head_freq, head_skew));
       end
     end
     check(exact_done, "lock kept changing while the held loop was sampled");
@@ -1065,6 +1215,9 @@
     #2000.0;
     check(seg_rows[0] - rows_before > 150, $sformatf("only %0d rows in 2 us with the velocity feedback on",
                                                      seg_rows[0] - rows_before));
+
+    phase("compare the lock flags of start-up with the model");
+    check_lock_samples();
     rows_minimum = 60;
   endtask
 
@@ -1177,6 +1330,18 @@
     reg_write(coef_addr(0, 3, 1, 0), 32'h0000EEFF, 4'h1);
     reg_expect(coef_addr(0, 3, 1, 0), 32'h112233FF, "coefficient word 13 half 0 after a strobed write");
     reg_expect(coef_addr(0, 3, 1, 1), 32'h55BBCC88, "coefficient word 13 half 1 after a write to half 0");
+
+    // Every converter is still in reset, so both turnarounds must skip all four groups
+    // and leave the coefficient store as it was.
+    phase("turnarounds with every converter in reset");
+    reg_write(REG_TURN, 32'h3);
+    wait_turn_done("the load-only turnaround with every converter in reset");
+    reg_expect(REG_TURN, 32'hF0, "TURN after a load-only turnaround with every converter in reset", 32'hF1);
+    reg_write(REG_TURN, 32'h1);
+    wait_turn_done("the turnaround with every converter in reset");
+    reg_expect(REG_TURN, 32'hF0, "TURN after a turnaround with every converter in reset", 32'hF1);
+    reg_expect(coef_addr(0, 3, 1, 0), 32'h112233FF, "coefficient word 13 half 0 after the skipped turnarounds");
+    reg_expect(coef_addr(0, 3, 1, 1), 32'h55BBCC88, "coefficient word 13 half 1 after the skipped turnarounds");
 
     phase("release the converters and clear alignment lost");
     release_converters();

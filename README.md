@@ -25,6 +25,7 @@ marks a target that no run has measured yet.
 |---|---|---|---|
 | clk_core at SS, 5% OCV, 27 ps uncertainty | 0.8889 ns | partition +26.5 ps, top +21.95 ps setup slack after placement | r03, r04 |
 | sustained per-track sample rate | at least 135 MS/s | 135.01 MS/s, no sample lost | bench `workload` |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 15 of 20 with 1 proved equivalent | `signoff` mutants |
 | per-track timing loop | at most 18 cycles | 17 cycles | plan, model self-test |
 | velocity loop | at most 10 cycles | 6 cycles, by stage count | plan |
 | partition size | 26,000 cells planned, `EQ_TAPS` 8 to 16 | 35,839 cells at `EQ_TAPS` = 8 (47,731 at 12) | r03, r01 |
@@ -66,4 +67,4 @@ installs the Debian packages it needs and checks for the rest.
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/integration.rst`: start-up, turnarounds and status for chip integration
 - `runs/`: the run table and a record of each run that decided something
-- `signoff/pending`: every open item with its figure
+- `signoff/pending`: every open item with its figure, when there is one (none is open in the checks that CI runs)

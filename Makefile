@@ -42,8 +42,9 @@ ci-function:
 ci-early-group: ci-place
 	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(JOBS)
 
-ci-early-top: abstract-rdch_group
-	$(MAKE) synth-rdch_top
+ci-early-top:
+	$(MAKE) abstract-rdch_group GROUP_ABSTRACT_FROM=place
+	$(MAKE) synth-rdch_top GROUP_ABSTRACT_FROM=place
 	$(SIGNOFF) run signoff/rdch_top.toml --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/ci_early_rdch_top -j $(JOBS)
 
 # The floorplan check must fail on a partition with one sample pin moved south
@@ -62,3 +63,28 @@ bench:
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design --out build/signoff/bench_rdch_group -j $(JOBS)
 
 -include flow/flow.mk
+
+# Own checks
+-include scripts/own_checks.mk
+-include scripts/checks.mk
+
+# Whole sign-off of every level, partition first
+# Each signoff run and each own check runs even when an earlier one misses,
+# and the target fails at the end if any did.
+SIGNOFF_STATUS = build/signoff/status
+
+signoff-group: final-rdch_group
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
+
+signoff-top: abstract-rdch_group final-rdch_top
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rdch_top.toml --out build/signoff/rdch_top -j $(JOBS) || echo "signoff rdch_top" >> $(SIGNOFF_STATUS)
+
+signoff:
+	rm -f $(SIGNOFF_STATUS)
+	$(MAKE) signoff-group
+	$(MAKE) signoff-top
+	$(MAKE) own-checks || echo "own checks" >> $(SIGNOFF_STATUS)
+	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
+	@echo "make signoff: every level passed"

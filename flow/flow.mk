@@ -22,11 +22,14 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/$(1)/floorplan.mk $(FLOW_DIR)/$(1)/die_area.
 FLOW_PDN_INPUTS = $(FLOW_DIR)/$(1)/pdn.tcl
 FLOW_GPLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/supplies.tcl
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk
+FLOW_CTS_INPUTS = $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(wildcard $(FLOW_DIR)/$(1)/*_cts.tcl)
+FLOW_ROUTE_INPUTS = $(FLOW_DIR)/$(1)/route.mk $(wildcard $(FLOW_DIR)/$(1)/*_route.tcl)
+FLOW_FINAL_INPUTS = $(FLOW_DIR)/$(1)/route.mk $(wildcard $(FLOW_DIR)/$(1)/*_final.tcl)
 
 # Stage rules for one level
 # $(1) level, $(2) extra synthesis inputs, $(3) stage the synthesis waits for
 define FLOW_LEVEL
-.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1)
+.PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 
 synth-$(1): $(3)
 	@$(FLOW_RUN) $(1) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
@@ -47,19 +50,41 @@ gplace-$(1): pdn-$(1)
 place-$(1): gplace-$(1)
 	@$(FLOW_RUN) $(1) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts-$(1): place-$(1)
+	@$(FLOW_RUN) $(1) cts place "$(call FLOW_CTS_INPUTS,$(1))" \
+	    do-4_1_cts do-4_cts
+
+grt-$(1): cts-$(1)
+	@$(FLOW_RUN) $(1) grt cts "$(call FLOW_ROUTE_INPUTS,$(1))" \
+	    do-5_1_grt
+
+route-$(1): grt-$(1)
+	@$(FLOW_RUN) $(1) route grt "" \
+	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+final-$(1): route-$(1)
+	@$(FLOW_RUN) $(1) final route "$(call FLOW_FINAL_INPUTS,$(1))" \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 endef
 
 $(eval $(call FLOW_LEVEL,rdch_group,,))
 $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch_group.lef $(FLOW_GROUP_ABSTRACT)/rdch_group_ss.lib $(FLOW_GROUP_ABSTRACT)/rdch_group_ff.lib,abstract-rdch_group))
 
 # Partition abstract for the top
-# It is written from the placed partition until the partition is routed, so
-# every top figure that rests on it is an estimate.
+# It is written from the routed partition. CI writes it from the placed one
+# (GROUP_ABSTRACT_FROM=place), so every top figure that rests on that one is
+# an estimate.
+GROUP_ABSTRACT_FROM ?= final
+GROUP_ABSTRACT_DB = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),3_place.odb,6_final.odb)
+GROUP_ABSTRACT_SPEF = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),,$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.spef)
+
 .PHONY: abstract-rdch_group
-abstract-rdch_group: place-rdch_group
-	@$(FLOW_RUN) rdch_group abstract place "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
+abstract-rdch_group: $(GROUP_ABSTRACT_FROM)-rdch_group
+	@$(FLOW_RUN) rdch_group abstract $(GROUP_ABSTRACT_FROM) "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/3_place.odb RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
+	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/$(GROUP_ABSTRACT_DB) \
+	    RDCH_ABSTRACT_SPEF=$(GROUP_ABSTRACT_SPEF) RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
 
 # Run a script in a level's ORFS environment
 FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \
@@ -95,3 +120,8 @@ check-floorplan-bad-pin: place-rdch_group
 	    RDCH_CHECK_DB=$(FLOW_BUILD)/rdch_group/bad_pin.odb
 	grep -q "^FAIL pin_sides" $(call FLOW_LOGS,rdch_group)/check_floorplan_bad_pin.log
 	@echo "check_floorplan failed on the moved pin, as it must"
+
+# Timing report of one stage's database: make report-LEVEL STAGE=4_cts
+report-%:
+	$(call FLOW_ORFS_RUN,$*) RUN_SCRIPT=$(RDCH_ROOT)/scripts/report_stage.tcl RUN_LOG_NAME_STEM=report_$(STAGE) \
+	    RDCH_REPORT_DB=$(call FLOW_RESULTS,$*)/$(STAGE).odb RDCH_REPORT_SPEF=$(SPEF)

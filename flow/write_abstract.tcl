@@ -28,9 +28,18 @@ if {[info exists ::env(RDCH_ABSTRACT_CORNER)]} {
         }
     }
     close $sink
-    read_sdc $filtered
     source $::env(PLATFORM_DIR)/setRC.tcl
-    estimate_parasitics -placement
+
+    # Time a routed partition on its extracted parasitics and built tree
+    if {$::env(RDCH_ABSTRACT_SPEF) ne ""} {
+        read_spef $::env(RDCH_ABSTRACT_SPEF)
+        set ::clock_tree_built 1
+        read_sdc $filtered
+        set_propagated_clock [all_clocks]
+    } else {
+        read_sdc $filtered
+        estimate_parasitics -placement
+    }
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
     puts "Wrote $out/${design}_$corner.lib"

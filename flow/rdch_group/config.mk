@@ -15,3 +15,4 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 include $(RDCH_ROOT)/flow/rdch_group/synth.mk
 include $(RDCH_ROOT)/flow/rdch_group/floorplan.mk
 include $(RDCH_ROOT)/flow/rdch_group/place.mk
+include $(RDCH_ROOT)/flow/rdch_group/route.mk

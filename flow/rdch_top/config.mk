@@ -28,3 +28,4 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(RDCH_GROUP_VIEWS)/rdch_group_ff.l
 include $(RDCH_ROOT)/flow/rdch_top/synth.mk
 include $(RDCH_ROOT)/flow/rdch_top/floorplan.mk
 include $(RDCH_ROOT)/flow/rdch_top/place.mk
+include $(RDCH_ROOT)/flow/rdch_top/route.mk

@@ -1,0 +1,27 @@
+# rdch_top clock tree and routing settings
+
+# Clock tree
+# Partition clock pins are sinks with the insertion delay of their timing view.
+export PRE_CTS_TCL = $(RDCH_ROOT)/flow/rdch_top/pre_cts.tcl
+export POST_CTS_TCL = $(RDCH_ROOT)/flow/rdch_top/post_cts.tcl
+export RDCH_FLOW_SDC = $(RDCH_ROOT)/flow/rdch_top/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Repair margins
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export SKIP_REPORT_METRICS = 1
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(RDCH_ROOT)/flow/rdch_top/pre_final.tcl
+
+# GDS
+# The partitions come in as their own GDS. The SRAMs have abstract views only,
+# so their cells stay empty in the merged GDS.
+export ADDITIONAL_GDS = $(RDCH_ROOT)/build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds
+export GDS_ALLOW_EMPTY = (fakeram|sram_128x64_2clk).*

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Test case generator"""
 
+import math
 import os
 import random
 import sys
@@ -20,6 +21,18 @@ COEFFICIENT_LINES = 16
 WINDOW_LINES = 64
 HERE = os.path.dirname(os.path.abspath(__file__))
 CASES = os.path.join(os.path.dirname(HERE), "tests", "cases")
+
+# The limits case takes over the workload's converters at word LIMITS_START,
+# after a core reset, with a signal that fades and surges and settings that
+# drive every datapath limit
+LIMITS_START = 1800
+LIMITS_WORDS = 820
+LIMITS_SEEDS = [81, 82, 83, 84]
+LIMITS_LEAD = 40
+LIMITS_FALL = 250
+LIMITS_HOLD = 350
+LIMITS_NAMES = ["equalizer sum", "gain product", "output byte", "gain floor", "gain ceiling",
+                "LMS step", "coefficient"]
 
 # Register offsets
 CONTROL = 0x004
@@ -71,7 +84,72 @@ def coefficient_set(name):
     return sets
 
 
+def limits_level(track, index):
+    # Tracks 0 to 5 fade to 1/9 to 1/14 and then surge to six times full level
+    # and clip. Track 6 stays at full level, and track 7 is four times too hot.
+    if track == 6:
+        return 1.0
+    if track == 7:
+        return 4.0
+    if index < LIMITS_LEAD:
+        return 1.0
+    index -= LIMITS_LEAD
+    low = 1.0 / (9 + track)
+    if index < LIMITS_FALL:
+        return math.exp(math.log(low) * index / LIMITS_FALL)
+    if index < LIMITS_FALL + LIMITS_HOLD:
+        return low
+    return 6.0
+
+
+def limits_words(seed):
+    words = []
+    for index, word in enumerate(group_words(seed, LIMITS_WORDS)):
+        shaped = 0
+        for track in range(TRACKS):
+            value = (word >> (8 * track)) & 0xFF
+            value = value - 256 if value & 0x80 else value
+            value = int(round(value * limits_level(track, index)))
+            shaped |= (max(-128, min(127, value)) & 0xFF) << (8 * track)
+        words.append(shaped)
+    return words
+
+
+def limits_reached(words):
+    # Find which limits of the datapath a limits variant drives
+    config = case_config("limits")
+    partition = Partition(config, trace=True)
+    streams = [[] for _ in range(TRACKS)]
+    reached = set()
+    half = 1 << config.lms_shift >> 1
+    for word in words:
+        first = len(partition.trace)
+        partition.step_frame(word, streams)
+        for event in partition.trace[first:]:
+            line = partition.line[event["track"]]
+            total = sum(w * s for w, s in zip(event["coefficients"], line)) >> 14
+            product = (event["y_eq"] * event["gain"]) >> 12
+            step = ((config.target - abs(event["y_g"])) * 16) >> config.agc_shift
+            if not -512 <= total <= 511:
+                reached.add("equalizer sum")
+            if not -512 <= product <= 511:
+                reached.add("gain product")
+            if not -128 <= event["y_g"] <= 127:
+                reached.add("output byte")
+            if event["a"] != 0 and event["gain"] + step < 0:
+                reached.add("gain floor")
+            if event["a"] != 0 and event["gain"] + step > 65535:
+                reached.add("gain ceiling")
+            if any(not -65536 <= (half - event["err"] * s) >> config.lms_shift <= 65535 for s in line):
+                reached.add("LMS step")
+            if 32767 in event["coefficients"] or -32768 in event["coefficients"]:
+                reached.add("coefficient")
+    return reached
+
+
 def case_config(name):
+    if name == "limits":
+        return LoopConfig(lms=True, gain=True, velocity=True, lms_shift=1, agc_shift=0, target=128)
     if name == "turn":
         return LoopConfig()
     if name == "lock":
@@ -148,9 +226,21 @@ Cases
   core  as base, for a core reset in mid-traffic
   lock  as base with other seeds and ko = 13 written to STEP, so that all
         four groups lock early
+  limits
+        the tail of the workload: its own converter words take over from
+        word LIMITS_START of base, behind a core reset, with CONTROL = 0xE
+        (LMS, gain control and velocity feedback, loop open) and
+        STEP = 0x80000109 (lms_shift 1, agc_shift 0, target 128). Tracks 0
+        to 5 fade to 1/9 to 1/14 of their level and then surge to six times
+        it, track 6 keeps its level and track 7 is four times too hot, all
+        clipped to 8 bits. The generator checks that in every group and
+        variant this drives the equalizer sum, the gain product, the output
+        byte, the LMS step and the coefficients to their limits, and the
+        gain to 0 and to 65535.
 
-Every case has {words} converter words per group, K = {variants} variants and
-L = {symbols} symbol lines per track and variant. CORE_START is {core_start}.
+Every case has K = {variants} variants and L = {symbols} symbol lines per track and
+variant, and every case but limits has {words} converter words per group.
+CORE_START is {core_start}.
 LOOP_SHIFT is never written, and STEP only in lock, so the other cases run
 on their reset values. Track 0 has offset 0 and every other track an offset
 from 12 to 40.
@@ -158,15 +248,20 @@ from 12 to 40.
 Variant k means that the partition accepted words k, k+1 and on, the first
 k having been lost at start-up. In core, variant k starts from the reset
 state at word CORE_START + k, with the registers of config.hex in force.
+In limits, it starts from the reset state at word LIMITS_START + k, which
+is line k of its adcN.hex, after the writes of its config.hex; LIMITS_START
+is {limits_start}, given in start.hex, and adcN.hex holds {limits_words} words.
 The counts leave out the symbols of the last two words of a variant, which
 may still be in the pipeline when the words run out.
 
 Files, one hex number per line
   adcN.hex         word i of group N (16 digits), driven on the i-th rising
                    edge of adc_clkN after adc_rst_nN is released
+                   (limits: word LIMITS_START + i)
   config.hex       AXI writes made in order before the converter resets are
                    released: 3-digit byte address, then 8-digit data; the
-                   last line is FFF00000000
+                   last line is FFF00000000 (limits: made before the
+                   core reset)
   sym_gN.hex       line (k*8 + t)*L + j is symbol j (eq_data, two's
                    complement) of track t of group N in variant k; unused
                    lines are 00
@@ -181,6 +276,8 @@ Files, one hex number per line
                    bits 8T+7:8T are track T); row n lane T holds symbol
                    n + B - offset_T of track T, with B = {rebase}
   rows_count.hex   number of rows in rows.hex
+  start.hex (limits)
+                   LIMITS_START (4 digits)
   lock_gN.hex (lock)
                    line k*{window_lines} + w is lock window w of group N in variant k:
                    the frame (4 digits) in which its 256th event fell, then
@@ -217,12 +314,25 @@ def main():
                 for variant in range(VARIANTS):
                     words = stimulus[(name, group)][start + variant:]
                     jobs.append(((name, suffix, group, variant), (name, group, tracks, words)))
+    limits = [limits_words(seed) for seed in LIMITS_SEEDS]
+    for group in range(GROUPS):
+        for variant in range(VARIANTS):
+            jobs.append((("limits", "", group, variant), ("limits", group, None, limits[group][variant:])))
 
     print(f"running {len(jobs)} partition runs on 2 processes", flush=True)
     with Pool(2) as pool:
         results = pool.map(run_variant, [job for _, job in jobs], chunksize=4)
+        reached = pool.map(limits_reached, [words[variant:] for words in limits for variant in range(VARIANTS)])
     streams = {key: result for (key, _), result in zip(jobs, results)}
     print(f"model runs done in {time.time() - started:.1f} s", flush=True)
+
+    # Check that every limits variant drives every limit
+    for index, found in enumerate(reached):
+        missing = [name for name in LIMITS_NAMES if name not in found]
+        if missing:
+            raise ValueError(f"limits group {index // VARIANTS} variant {index % VARIANTS} "
+                             f"reaches no {', '.join(missing)}")
+    print(f"limits: every group and variant reaches {', '.join(LIMITS_NAMES)}", flush=True)
 
     for name in SEEDS:
         folder = os.path.join(CASES, name)
@@ -264,10 +374,24 @@ def main():
             write_lines(os.path.join(folder, "rows_count.hex"), [f"{len(rows):04X}"])
         print(f"wrote {folder}", flush=True)
 
+    # Limits words, settings and streams
+    folder = os.path.join(CASES, "limits")
+    os.makedirs(folder, exist_ok=True)
+    config = case_config("limits")
+    for group in range(GROUPS):
+        write_lines(os.path.join(folder, f"adc{group}.hex"), [f"{word:016X}" for word in limits[group]])
+        write_streams(folder, "", group,
+                      [streams[("limits", "", group, variant)] for variant in range(VARIANTS)])
+    writes = [(CONTROL, config.control()), (STEP, config.step()), (END_OF_LIST, 0)]
+    write_lines(os.path.join(folder, "config.hex"), [f"{address:03X}{data:08X}" for address, data in writes])
+    write_lines(os.path.join(folder, "start.hex"), [f"{LIMITS_START:04X}"])
+    print(f"wrote {folder}", flush=True)
+
     with open(os.path.join(CASES, "README.txt"), "w") as handle:
         handle.write(README.format(words=WORDS, variants=VARIANTS, symbols=SYMBOLS,
                                    core_start=CORE_START, rebase=max(offsets) + 2,
-                                   window_lines=WINDOW_LINES))
+                                   window_lines=WINDOW_LINES, limits_start=LIMITS_START,
+                                   limits_words=LIMITS_WORDS))
     print(f"done in {time.time() - started:.1f} s")
     return 0
 

@@ -108,6 +108,21 @@
     end
   endtask
 
+  // Configuration writes of the case
+  task automatic load_config_lines();
+    string path;
+    int lines;
+    for (int i = 0; i < CONFIG_LINES; i++) begin
+      config_lines[i] = {1'b1, 44'h0};
+    end
+    path = case_file("config.hex");
+    lines = file_lines(path);
+    if (lines < 1 || lines > CONFIG_LINES) begin
+      fail_now($sformatf("%s holds %0d lines", path, lines));
+    end
+    $readmemh(path, config_lines, 0, lines - 1);
+  endtask
+
   task automatic load_case(input string name, input bit with_rows);
     string path;
     int lines;
@@ -136,16 +151,7 @@
       load_stream(0, "sym", "count");
     end
 
-    // configuration writes
-    for (int i = 0; i < CONFIG_LINES; i++) begin
-      config_lines[i] = {1'b1, 44'h0};
-    end
-    path = case_file("config.hex");
-    lines = file_lines(path);
-    if (lines < 1 || lines > CONFIG_LINES) begin
-      fail_now($sformatf("%s holds %0d lines", path, lines));
-    end
-    $readmemh(path, config_lines, 0, lines - 1);
+    load_config_lines();
 
     // expected rows of the base case
     if (with_rows) begin

@@ -206,8 +206,14 @@
         return;
       end
     end
-    if (epoch_count != 1 || seg_base[0] != 0) begin
-      note("the numbering moved after start-up, so rows.hex does not apply");
+    for (int e = 1; e < epoch_count; e++) begin
+      if (epoch_seg[e] == 0) begin
+        note("the numbering moved after start-up, so rows.hex does not apply");
+        return;
+      end
+    end
+    if (epoch_count == 0 || epoch_seg[0] != 0 || seg_base[0] != 0) begin
+      note("the first rows were not numbered from 0, so rows.hex does not apply");
       return;
     end
     for (int lane = 0; lane < 32; lane++) begin
@@ -231,7 +237,107 @@
     check(compared > 0, "no row could be compared with rows.hex");
   endfunction
 
-  // workload: sustained traffic on all four converters
+  // workload: sustained traffic on all four converters, then the datapath limits
+
+  // Put the limits case behind the base words, from its start word on
+  task automatic load_limits_case(output int start);
+    string path;
+    int lines;
+    case_name = "limits";
+    phase("load case limits");
+    path = case_file("start.hex");
+    if (file_lines(path) != 1) begin
+      fail_now($sformatf("%s is not one line", path));
+    end
+    $readmemh(path, count_line, 0, 0);
+    start = int'(count_line[0]);
+    for (int n = 0; n < 4; n++) begin
+      path = case_file($sformatf("adc%0d.hex", n));
+      lines = file_lines(path);
+      if (lines < 1 || start + lines > ADC_WORDS) begin
+        fail_now($sformatf("%s holds %0d words from word %0d", path, lines, start));
+      end
+      if (adc_index[n] + 16 > start) begin
+        fail_now($sformatf("converter %0d is at word %0d, too close to the limits case at word %0d",
+                           n, adc_index[n], start));
+      end
+      $readmemh(path, adc_words, n * ADC_WORDS + start, n * ADC_WORDS + start + lines - 1);
+      adc_word_count[n] = start + lines;
+    end
+    load_stream(SET_SECOND, "sym", "count");
+    load_config_lines();
+  endtask
+
+  // The limits settings are written into the running core and a core reset then
+  // restarts every partition from its reset state, so the model's streams apply
+  // from the first word after the reset on.
+  task automatic run_limits();
+    int start;
+    int level;
+    int row;
+    int b;
+    int lost [4];
+    logic [31:0] step_value;
+    load_limits_case(start);
+
+    phase("write the limits settings");
+    read_level(level);
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_close(lane, 0, level);
+    end
+    apply_config();
+    reg_read(REG_STEP, step_value);
+
+    // The reset lasts 18 converter words, more than the 4-bit lost-word count holds,
+    // and the exchange then refuses a few more, so the partitions resume a little
+    // after the start word.
+    phase($sformatf("assert core_rst_n from converter word %0d to word %0d", start - 18, start));
+    wait_words(start - 18);
+    @(aclk_setup);
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    wait_words(start);
+    @(aclk_setup);
+    core_rst_n = 1'b1;
+    row_seg = 1;
+
+    phase("settings and head velocity after the core reset");
+    reg_expect(REG_CONTROL, cfg_control, "CONTROL after the core reset");
+    reg_expect(REG_STEP, step_value, "STEP after the core reset");
+    reg_expect(REG_LOOP_SHIFT, LOOP_SHIFT_RESET, "LOOP_SHIFT after the core reset");
+    reg_expect(REG_HEAD_FREQ, 0, "HEAD_FREQ after the core reset");
+    reg_expect(REG_HEAD_SKEW, 0, "HEAD_SKEW after the core reset");
+
+    phase("wait for the first row of the limits case");
+    wait_rows(1, 1, 20000.0, "after the core reset");
+    read_rebase(row, b);
+    note($sformatf("restart at row %0d, B = %0d", row, b));
+    seg_base[1] = row;
+    seg_base_known[1] = 1;
+    add_epoch(1, row, b);
+    open_enabled_lanes(1, row, SET_SECOND);
+    check_join_rows(row);
+
+    // The first word after the exchange carries the saturated count of the words refused.
+    phase("lost words after the long core reset");
+    read_lost_words(lost);
+    for (int n = 0; n < 4; n++) begin
+      check(lost[n] == 15, $sformatf("LOST_WORDS_%0d is %0d after more than 15 words were refused, expected 15",
+                                     n, lost[n]));
+    end
+
+    // With the loop open F and R stay at 0, so the head velocity that the
+    // partitions follow must stay at 0 too.
+    phase("traffic through the limits");
+    wait_rows(1, 480, 20000.0, "in the limits case");
+    for (int n = 0; n < 4; n++) begin
+      reg_expect(REG_GROUP_FREQ + 12'(4 * n), 0, $sformatf("GROUP_FREQ_%0d with the loop open", n));
+      reg_expect(REG_GROUP_SKEW + 12'(4 * n), 0, $sformatf("GROUP_SKEW_%0d with the loop open", n));
+    end
+    reg_expect(REG_HEAD_FREQ, 0, "HEAD_FREQ with the loop open");
+    reg_expect(REG_HEAD_SKEW, 0, "HEAD_SKEW with the loop open");
+    expect_no_restart();
+  endtask
 
   task automatic run_workload();
     int lost_start [4];
@@ -244,7 +350,15 @@
     real lowest_rate;
     int step;
     logic [31:0] value;
-    start_up("base", 1, 1);
+    start_up_begin("base", 1);
+
+    // Every converter is still in reset, so the partitions refuse the loads, and the
+    // rows below must still follow the model's reset coefficients.
+    phase("load-only turnaround with every converter in reset");
+    reg_write(REG_TURN, 32'h3);
+    wait_turn_done("the load-only turnaround with every converter in reset");
+    reg_expect(REG_TURN, 32'hF0, "TURN after a load-only turnaround with every converter in reset", 32'hF1);
+    start_up_end(1);
     ready_mode = READY_RANDOM;
     wait_rows(0, 64, 20000.0, "after start-up");
     check_join_rows(seg_base[0]);
@@ -290,7 +404,11 @@
     $display("FIGURE track_msps %0.3f", lowest_rate);
     expect_no_restart();
 
-    rows_minimum = 1000;
+    // The limits tail toggles far more than normal traffic, so a power window
+    // can end here.
+    $display("FIGURE traffic_end_ns %0.0f", $realtime);
+    run_limits();
+    rows_minimum = 1400;
     rows_file_check = 1;
   endtask
 
@@ -355,10 +473,16 @@
     logic [31:0] value;
     bit joined;
     realtime start;
+    logic [31:0] join_before [32];
     // The open-loop case runs the same with CONTROL at its reset value, so the
     // lanes can be checked against the model on both sides of the AXI reset.
     start_with_set_a();
     wait_rows(0, seg_rows[0] + 200, 20000.0, "with set A");
+
+    phase("read the join rows before the AXI reset");
+    for (int lane = 0; lane < 32; lane++) begin
+      reg_read(REG_TRACK_JOIN + 12'(4 * lane), join_before[lane]);
+    end
 
     phase("assert aresetn for 8 aclk cycles");
     @(aclk_setup);
@@ -410,6 +534,14 @@
     check(seg_base[0] + seg_rows[0] == level_after,
           $sformatf("rows up to %0d passed, but the level holds at %0d", seg_base[0] + seg_rows[0] - 1, level_after));
     note($sformatf("level holds at %0d", level_after));
+
+    // A disabled track joins nothing, so its join row must hold.
+    for (int lane = 0; lane < 32; lane++) begin
+      reg_read(REG_TRACK_JOIN + 12'(4 * lane), value);
+      check(value == {15'b0, 1'b0, join_before[lane][15:0]},
+            $sformatf("TRACK_JOIN_%0d reads %08h with every track disabled, it read %08h before the AXI reset",
+                      lane, value, join_before[lane]));
+    end
 
     phase("apply config.hex again");
     apply_config();
@@ -567,8 +699,20 @@
     int lost_before [4];
     int lost_after [4];
     logic [31:0] dropped;
+    logic [31:0] value;
+    int level;
     start_up("base", 1, 1);
     wait_rows(0, 150, 20000.0, "after start-up");
+
+    // Track 21 then leads every other by 8 rows, so its own writes are the first to
+    // meet the full buffer and must stop the level before they overwrite a row.
+    phase("raise the offset of track 21 above every other");
+    reg_read(REG_TRACK_JOIN + 12'(4 * 21), value);
+    read_level(level);
+    reg_write(REG_TRACK_OFFSET + 12'(4 * 21), highest_offset() + 8);
+    lane_close(21, 0, level);
+    rejoin_and_open(21, level, int'(value), "its offset was raised");
+    wait_rows(0, seg_rows[0] + 40, 20000.0, "after track 21 joined");
     reg_expect(REG_ROWS_DROPPED, 0, "ROWS_DROPPED before the stall");
     read_lost_words(lost_before);
 
@@ -854,6 +998,17 @@
     logic [11:0] spare_addr;
     logic [31:0] spare_data;
     start_with_set_a();
+
+    // The load-only turnaround has read direction 1, and clearing it makes the save
+    // below write every word of it again.
+    phase("clear direction 1 in the coefficient window");
+    for (int track = 0; track < 32; track++) begin
+      for (int tap_group = 0; tap_group < TAPS / 4; tap_group++) begin
+        for (int half = 0; half < 2; half++) begin
+          reg_write(coef_addr(1, track, tap_group, half), 32'h0);
+        end
+      end
+    end
     wait_rows(0, seg_rows[0] + 300, 20000.0, "with set A");
 
     phase("turnaround in mid-traffic, which saves set A and loads set B");

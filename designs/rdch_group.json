@@ -66,8 +66,19 @@
     "instance": "dut.u_group0",
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
-    ]
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=adc_reset +groups=01",
+      "+test=adc_reset +groups=32",
+      "+test=fmt_reset",
+      "+test=stall",
+      "+test=tracks",
+      "+test=turnaround",
+      "+test=velocity",
+      "+test=registers"
+    ],
+    "seconds": 40
   },
   "spec": "doc/plan.rst",
   "model": "model/rdch_model.py",

@@ -95,7 +95,31 @@ proc port_side_net {port_name} {
             return [[$inst findITerm Y] getNet]
         }
     }
-    return $net
+
+    # Buffer a port that has none, since the flow buffered ports before scan
+    set buffer [port_buffer $port_name]
+    set inner [odb::dbNet_create $block "[string map {[ _ ] {}} $port_name]_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inner
+    return $inner
+}
+
+# Create a port buffer at the port, inside the core
+proc port_buffer {port_name} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set buffer [odb::dbInst_create $block $master "scan_port_buffer_[string map {[ _ ] {}} $port_name]"]
+    set box [[$block findBTerm $port_name] getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $buffer
 }
 
 # Order one strip as a serpentine of columns about 3 um wide, starting and
@@ -193,8 +217,12 @@ dict for {number flops} $chains {
         $buffer_input connect $previous_net
     } else {
         set tie_net $port_net
+        set buffer [port_buffer "scan_out\[$number\]"]
+        set outer [odb::dbNet_create $block "scan_out_${number}_port"]
         $bterm disconnect
-        $bterm connect $previous_net
+        $bterm connect $outer
+        [$buffer findITerm A] connect $previous_net
+        [$buffer findITerm Y] connect $outer
     }
     foreach iterm [$tie_net getITerms] {
         if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {

@@ -16,6 +16,13 @@ sdc = ["constraints/rdch_group_func.sdc"]
 name = "shift"
 sdc = ["constraints/rdch_group_shift.sdc"]
 
+# Power on the workload's normal traffic
+# The workload run ends with a core reset and a saturating tail for coverage,
+# which the power window leaves out.
+[power]
+workload = "test=workload"
+to_ns = "traffic_end_ns"
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"
@@ -48,9 +55,39 @@ name = ["eq_*", "vel_group_*", "coef_resp_*", "sts_*", "scan_out*"]
 modes = ["shift"]
 output_ns = [0.0, 2.0]
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["vel_head_freq[0]", "vel_head_skew[0]"]
+reason = "the phase and skew steps take the head velocity shifted right by one bit, so bit 0 of each word is never used"
+
+# Sample FIFO crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fifo.read_gray", "u_fifo.write_gray", "u_fifo.u_adc_exchange.req_reg", "u_fifo.u_core_exchange.req_reg", "u_fifo.u_adc_exchange.g_async.u_sync.stage2[1]", "u_fifo.u_core_exchange.g_async.u_sync.stage2[1]"]
+reason = "Gray-coded FIFO pointers and the reset exchange handshakes, each through a two-flop rdch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["adc_rst_n"]
+to = ["u_fifo.u_adc_reset.held", "u_fifo.u_adc_reset.meta"]
+reason = "converter reset, asserted asynchronously and released through the rdch_reset_sync chain on adc_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fifo.entry"]
+to = ["u_fifo.head_data", "u_fifo.head_lost"]
+reason = "FIFO words, read only at entries that the synchronized write pointer shows as written"
+
 # Scan, added after synthesis
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Interpolants of 8-bit samples
+[[coverage.exclude]]
+module = "rdch_equalizer"
+text = ["value[12:9] == 4'b0000 || value[12:9] == 4'b1111"]
+reason = "z_on and z_half are half of six times a cubic Lagrange interpolant of 8-bit samples, whose weights sum to at most 1.25 in magnitude, so they stay within -480 to 476 and the 10-bit limit in saturate10 never clips"

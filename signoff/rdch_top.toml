@@ -17,6 +17,13 @@ sdc = ["constraints/rdch_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/rdch_top_shift.sdc"]
 
+# Power on the workload's normal traffic
+# The workload run ends with a core reset and a saturating tail for coverage,
+# which the power window leaves out.
+[power]
+workload = "test=workload"
+to_ns = "traffic_end_ns"
+
 # Port drivers and loads
 [[timing.port]]
 name = "*"
@@ -66,3 +73,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis"
+
+# Interpolants of 8-bit samples
+[[coverage.exclude]]
+module = "rdch_equalizer"
+text = ["value[12:9] == 4'b0000 || value[12:9] == 4'b1111"]
+reason = "z_on and z_half are half of six times a cubic Lagrange interpolant of 8-bit samples, whose weights sum to at most 1.25 in magnitude, so they stay within -480 to 476 and the 10-bit limit in saturate10 never clips"

@@ -27,17 +27,17 @@ model-test:
 GROUP_BASE = build/flow/rdch_group/results/asap7/rdch_group/base
 TOP_BASE = build/flow/rdch_top/results/asap7/rdch_top/base
 
-.PHONY: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault
+.PHONY: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
-ci: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault
+ci: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 	@echo "ci: every part passed"
 
 ci-model:
 	$(PYTHON) model/test_model.py
 
 ci-function:
-	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench,mutants --out build/signoff/ci_function_rdch_top -j $(JOBS)
-	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design --out build/signoff/ci_function_rdch_group -j $(JOBS)
+	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rdch_top -j $(JOBS)
+	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(JOBS)
 
 ci-early-group: ci-place
 	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(JOBS)
@@ -56,6 +56,11 @@ ci-floorplan-fault: ci-place
 	    RDCH_CHECK_DB=$(CURDIR)/build/flow/rdch_group/ci_bad_pin.odb
 	grep -q "^FAIL pin_sides" build/flow/rdch_group/logs/asap7/rdch_group/base/ci_floorplan_fault.log
 	@echo "ci: check_floorplan failed on the moved pin, as it must"
+
+# Four-state reset simulation, and its failure on an RTL copy with a reset removed
+ci-xreset:
+	$(MAKE) xreset
+	$(MAKE) xreset-bad
 
 # Function checks
 bench:

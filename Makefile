@@ -13,7 +13,7 @@ help:
 	@echo "make model-test    reference model self-test and long run"
 	@echo "make bench         signoff lock, design and bench checks at both levels"
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
-	@echo "make signoff       every level to GDS and a whole signoff run"
+	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
 
 # Reference model and its cases
 cases:
@@ -72,6 +72,17 @@ bench:
 # Own checks
 -include scripts/own_checks.mk
 -include scripts/checks.mk
+
+# Every own check on the final results, each miss written to signoff/pending
+.PHONY: own-checks
+own-checks:
+	@failed=""; \
+	for target in scan-shift-rdch_group scan-shift-rdch_top xreset; do \
+	    $(MAKE) --no-print-directory $$target OWN_PENDING=signoff/pending || failed="$$failed $$target"; \
+	done; \
+	$(MAKE) --no-print-directory checks CHECKS_PENDING=signoff/pending || failed="$$failed checks"; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: every check passed"
 
 # Whole sign-off of every level, partition first
 # Each signoff run and each own check runs even when an earlier one misses,

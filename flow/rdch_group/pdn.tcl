@@ -19,11 +19,12 @@ set m6_offset [expr {double($band_top - [$core yMin]) / $dbu + 0.5}]
 
 # Rails on M1 and M2, straps on M5 over the whole core and on M6 above the band
 # The south third is fed only along the M5 straps. At 0.12 um every 5.4 um
-# they dropped 29 mV there, so they are four times as wide and twice as dense.
+# they dropped 29 mV there, so they are 0.504 um wide (a width the layer
+# allows) and twice as dense.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.48 -spacing 0.096 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid core -layer M5 -width 0.504 -spacing 0.096 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $m6_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -102,7 +102,8 @@
       "+test=tracks",
       "+test=turnaround",
       "+test=velocity",
-      "+test=registers"
+      "+test=registers",
+      "+test=release"
     ]
   },
   "spec": "doc/plan.rst",

@@ -76,7 +76,8 @@
       "+test=tracks",
       "+test=turnaround",
       "+test=velocity",
-      "+test=registers"
+      "+test=registers",
+      "+test=release"
     ],
     "seconds": 40
   },

@@ -189,9 +189,10 @@ overflow and a restart                               a restart never starts befo
 Resets
 ------
 
-Each reset can be asserted alone at any time. It reaches the logic of its
-domain on the fourth clock edge after it is asserted, through the reset
-synchronizer, and a transfer that completes before then is a normal transfer.
+Each reset can be asserted alone at any time. The reset synchronizer sets its
+first two flops at once and passes the reset through two more on the clock, so
+the logic of the domain is cleared on the third clock edge after the reset is
+asserted. A transfer that completes before then is a normal transfer.
 From then on no port accepts a transfer while the logic behind it is in reset
 or in its reset exchange, and an access in the first cycle after a reset ends
 waits until the exchange is over.

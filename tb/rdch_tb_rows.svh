@@ -44,6 +44,7 @@
 
   int group_k [SEGMENTS][4];
   bit group_k_known [SEGMENTS][4];
+  int group_k_expected [SEGMENTS][4];
   int lane_checks;
   int lanes_beyond_stream;
 
@@ -200,6 +201,7 @@
       seg_base_known[s] = 0;
       for (int g = 0; g < 4; g++) begin
         group_k_known[s][g] = 0;
+        group_k_expected[s][g] = -1;
       end
     end
     lane_checks = 0;
@@ -275,6 +277,7 @@
     int expected;
     int got;
     int best;
+    int expected_k;
     string others;
     for (int k = 0; k < VARIANTS; k++) begin
       mismatches[k] = 0;
@@ -335,8 +338,31 @@
       check(0, $sformatf("segment %0d group %0d matches no start-up variant (nearest k = %0d, %0d of %0d lanes wrong)",
                          seg, group, best, mismatches[best], compared[best]));
     end
+
+    // hold the variant to the one that the reset rules give, where known
+    if (group_k_expected[seg][group] >= 0) begin
+      expected_k = group_k_expected[seg][group];
+      check(mismatches[expected_k] == 0 && compared[expected_k] >= 64,
+            $sformatf("segment %0d group %0d: the reset rules give variant k = %0d, which %0d of %0d lanes contradict (lanes follow k = %0d)",
+                      seg, group, expected_k, mismatches[expected_k], compared[expected_k], best));
+      best = expected_k;
+    end
     group_k[seg][group] = best;
     group_k_known[seg][group] = 1;
+  endfunction
+
+  // Expect the variant that begins at word first_word of the case's word list
+  function automatic void expect_variant(input int seg, input int group, input int first_word, input int variant_base,
+                                         input string why);
+    int k;
+    k = first_word - variant_base;
+    if (k < 0 || k >= VARIANTS) begin
+      check(0, $sformatf("segment %0d group %0d: first word %0d %s lies outside the variants from word %0d",
+                         seg, group, first_word, why, variant_base));
+      return;
+    end
+    note($sformatf("segment %0d group %0d must follow variant k = %0d: first word %0d %s", seg, group, k, first_word, why));
+    group_k_expected[seg][group] = k;
   endfunction
 
   // Check every stored row against the lane rules

@@ -6,6 +6,11 @@
   localparam int TAPS = 8;
   localparam int SWITCH_MARGIN = 16;
 
+  // The converter reset synchronizer lets its side out of reset on the fourth
+  // adc_clk edge after adc_rst_n rises. The words sampled on the first three
+  // edges find that side in reset, so they are neither taken nor counted.
+  localparam int RELEASE_WORDS = 3;
+
   logic [16:0] coef_expected [2][0:511];
   logic [16:0] coef_file [0:511];
 
@@ -175,8 +180,15 @@
   task automatic number_first_rows(input bit open_lanes);
     int row;
     int b;
+    int lost [4];
     phase("wait for the first row");
     wait_rows(0, 1, 20000.0, "after start-up");
+
+    // Each converter then accepted its first word right after the words lost in its exchange.
+    read_lost_words(lost);
+    for (int n = 0; n < 4; n++) begin
+      expect_variant(0, n, RELEASE_WORDS + lost[n], 0, $sformatf("after %0d in reset and %0d lost", RELEASE_WORDS, lost[n]));
+    end
     read_rebase(row, b);
     note($sformatf("restart at row %0d, B = %0d", row, b));
     check(row == 0 && b == highest_offset() + 2,
@@ -460,6 +472,77 @@
     wait_rows(1, 600, 20000.0, "after the core reset");
     expect_no_restart();
     rows_minimum = 500;
+  endtask
+
+  // release: odd loop settings, then every converter held in reset across a core reset
+
+  localparam int RELEASE_START = 440;
+  localparam int RELEASE_HOLD = 380;
+
+  task automatic run_release();
+    int level;
+    int row;
+    int b;
+    int lost [4];
+    int release_index [4];
+
+    // The case writes kr = 11 and target 15, so bit 0 of kr and the lower slicer
+    // threshold of an odd target both show in the lanes.
+    start_up_begin("release", 0);
+    load_stream(SET_SECOND, "symR", "countR");
+    start_up_end(1);
+    wait_rows(0, 240, 20000.0, "after start-up");
+
+    wait_words(RELEASE_HOLD);
+    read_level(level);
+    for (int lane = 0; lane < 32; lane++) begin
+      lane_close(lane, 0, level);
+    end
+    @(negedge adc_clk[0]);
+    #0.6;
+    phase($sformatf("assert every adc_rst_n at converter word %0d", adc_index[0]));
+    adc_rst_n = 4'b0000;
+    repeat (8) @(aclk_setup);
+
+    // The core reset clears the datapath and the lost-word counts, so each group
+    // restarts from the reset state at the first word that it accepts.
+    phase("assert core_rst_n for 10 core cycles while the converters are in reset");
+    @(aclk_setup);
+    core_rst_n = 1'b0;
+    core_reset_time = $realtime;
+    repeat (5) @(aclk_setup);
+    core_rst_n = 1'b1;
+    row_seg = 1;
+
+    wait_words(RELEASE_START - RELEASE_WORDS);
+    @(negedge adc_clk[0]);
+    #0.6;
+    phase($sformatf("release the converters together at word %0d", adc_index[0]));
+    for (int n = 0; n < 4; n++) begin
+      release_index[n] = adc_index[n];
+    end
+    adc_rst_n = 4'b1111;
+
+    phase("wait for the first row after the restart");
+    wait_rows(1, 1, 20000.0, "after the converters left reset");
+    read_lost_words(lost);
+    for (int n = 0; n < 4; n++) begin
+      expect_variant(1, n, release_index[n] + RELEASE_WORDS + lost[n], RELEASE_START,
+                     $sformatf("after release at word %0d, %0d in reset and %0d lost", release_index[n],
+                               RELEASE_WORDS, lost[n]));
+    end
+    read_rebase(row, b);
+    note($sformatf("restart at row %0d, B = %0d", row, b));
+    seg_base[1] = row;
+    seg_base_known[1] = 1;
+    add_epoch(1, row, b);
+    open_enabled_lanes(1, row, SET_SECOND);
+    check_join_rows(row);
+
+    phase("traffic after the restart");
+    wait_rows(1, 240, 20000.0, "after the restart");
+    expect_no_restart();
+    rows_minimum = 400;
   endtask
 
   // axi_reset: AXI reset alone in mid-traffic

@@ -397,6 +397,7 @@ module rdch_top_tb;
     case (test_name)
       "workload": run_workload();
       "core_reset": run_core_reset();
+      "release": run_release();
       "axi_reset": run_axi_reset();
       "adc_reset": run_adc_reset();
       "fmt_reset": run_fmt_reset();

@@ -448,7 +448,9 @@ registers sit along the south edge. The partition routes on M2 to M6. Its
 power grid is M1 and M2 rails with M5 and M6 straps. The south third of the
 partition carries no M6 shape at all, so the top can use a third of the M6
 tracks there for its velocity and deskew level buses, and that third is fed
-through the M5 straps.
+through the M5 straps. Those are 0.504 um wide every 2.7 um, because the first
+routed partition (r05), with 0.12 um straps every 5.4 um, dropped 29 mV in the
+south third against 2 mV under the M6 straps.
 
 The top places the four partitions in a row along the north, with plain
 channels of at most 12 um and a strip along the north edge for the sample-port
@@ -508,10 +510,15 @@ scheduled offsets                               120 ps   none planned
 =============================================== ======== ========
 
 The top's tree treats each partition clock pin as a sink with the partition's
-own insertion delay. SRAM clock pins hang on the register tree. The top's
-registers that talk to partition ``g`` are placed beside it and clocked from
-the branch that feeds its clock pin. Hold buffers must stay under 8% of the
-cell area at each level.
+own insertion delay, which the tree builder reads from the partition's timing
+view. SRAM clock pins are taken off the tree before it is built and hung on the
+leaf of the nearest register of their clock afterwards. The tree builder
+balances each clock alone, so ``aclk`` is then delayed at its root by buffers
+until its registers' mean arrival is within 15 ps of the ``clk_core``
+registers' at SS. The top's registers that talk to partition ``g`` are meant
+to be clocked from the branch that feeds its clock pin. The flow does not do
+that yet, and the port skew at the partitions is whatever the balanced tree
+gives. Hold buffers must stay under 8% of the cell area at each level.
 
 Scan
 ----

@@ -19,4 +19,5 @@ foreach entry $::rdch_sram_clocks {
     puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName], beside [[$best getInst] getName]"
 }
 
+source $::env(RDCH_ROOT)/flow/rdch_top/balance_cts.tcl
 source $::env(RDCH_ROOT)/flow/post_cts.tcl

@@ -93,9 +93,12 @@ for {set group 0} {$group < 4} {incr group} {
 }
 
 # Place the coefficient SRAM at the centre, near the AXI pins
+# Its pins are 0.024 um squares on M4, so it sits on a 0.432 um grid, where
+# every pin lies on an M4 track and under an M5 one. Off that grid the
+# router found no path to some of them.
 set coefficient [lindex $coefficient 0]
 set coefficient_width [um [[$coefficient getMaster] getWidth]]
-place_macro_at $coefficient [snap [expr {$centre - $coefficient_width / 2}] 0.108] [snap [expr {$core_y0 + 8.0}] 0.27]
+place_macro_at $coefficient [snap [expr {$centre - $coefficient_width / 2}] 0.432] [snap [expr {$core_y0 + 8.0}] 0.432]
 
 # List port names by pattern, bits in order
 proc ports_matching {patterns} {

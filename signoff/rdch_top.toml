@@ -3,6 +3,9 @@ include = "signoff/rdch_top.limits.toml"
 design = "design.json"
 patience = 4
 
+# aclk comes from the clk_core source at half its rate with rising edges aligned
+related_clocks = [["aclk", "clk_core"]]
+
 [files]
 synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_2_yosys.v"
 odb = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.odb"
@@ -66,6 +69,36 @@ name = "rdch_group"
 lef = "build/flow/rdch_group/abstract/rdch_group.lef"
 gds = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds"
 lib = { slow = "build/flow/rdch_group/abstract/rdch_group_ss.lib", typical = "build/flow/rdch_group/abstract/rdch_group_tt.lib", fast = "build/flow/rdch_group/abstract/rdch_group_ff.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_deskew_lvl.level_gray_value", "u_deskew_rd.read_gray_value", "u_deskew_lvl.u_exchange.req_reg", "u_deskew_rd.u_exchange.req_reg", "u_deskew_lvl.u_exchange.g_async.u_sync.stage2[1]", "u_deskew_rd.u_exchange.g_async.u_sync.stage2[1]"]
+reason = "Gray-coded deskew write and read levels and the reset exchange handshakes between clk_core and fmt_clk, each through a two-flop rdch_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "core reset, asserted asynchronously and released through rdch_reset_sync on clk_core"
+
+[[crossing]]
+scheme = "reset"
+from = ["aresetn"]
+to = ["u_axi_reset.held", "u_axi_reset.meta"]
+reason = "AXI reset, asserted asynchronously and released through rdch_reset_sync on aclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["fmt_rst_n"]
+to = ["u_fmt_reset.held", "u_fmt_reset.meta"]
+reason = "detector reset, asserted asynchronously and released through rdch_reset_sync on fmt_clk"
+
+[[crossing]]
+scheme = "other"
+from = ["adc_rst_n*"]
+to = ["u_group*.adc_rst_n"]
+reason = "each converter reset goes straight to its partition, whose own rdch_reset_sync on adc_clk releases it and is checked in the partition's run"
 
 # Scan, added after synthesis
 [[inserted]]

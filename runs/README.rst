@@ -1,9 +1,10 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Slack is at
-the slow corner (SS, 0.63 V, 100 C) with placement parasitics and ideal
-clocks; area is the placed cell area without taps.
+Each run that decided something has a record beside this table. Slack is
+setup at the slow corner (SS) and hold at the fast one (FF). Up to r04 it comes
+from placement parasitics and ideal clocks; from r05 on it is signoff's, on
+extracted parasitics with propagated clocks. Area is the placed cell area.
 
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 run   level        stage      setup WNS    setup TNS  hold     overflow DRC     area
@@ -12,8 +13,10 @@ r01   rdch_group   placement  -138.8 ps    -21.5 ns   22 fail  not run  not run 
 r02   rdch_top     placement  0            0          not run  not run  not run 60,629 um2
 r03   rdch_group   placement  +26.5 ps     0          +4.3 ps  not run  not run 5,010 um2
 r04   rdch_top     placement  +21.95 ps    0          598 fail not run  not run 47,819 um2
+r05   rdch_group   signoff    +28.5 ps     0          +12.7 ps 0        0       5,288 um2
+r06   rdch_group   signoff    +27.4 ps     0          +11.2 ps 0        0       5,298 um2
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
-plan's definition of its utilization. No run has reached global routing or
-DRC yet.
+plan's definition of its utilization. r06 is the first run with SIGNOFF PASS,
+for the partition.

@@ -483,6 +483,13 @@ widest bus across one partition carries the two outer groups' frequency and
 skew words and the broadcast head velocity, 108 wires, so the band leaves the
 top room to space them.
 
+Routed and signed off (r06), the partition holds 37,554 cells in 5,298 um2,
+58.5% of its core, with setup slack of +27.4 ps at SS and hold slack of
++11.2 ps at FF. Its ``clk_core`` registers see the clock 238.9 ps after the
+pin at SS with 31.6 ps of skew, its hold buffers take 2.66% of the cell area,
+and 17.4% of its cells are SLVT. On the workload's normal traffic it draws
+23.5 mW at TT and drops 0.63% of the supply, within its 1% share.
+
 The per-track timing loop takes 17 of its 18 cycles (see Pipeline and loop
 latency), and the velocity loop 6 of its 10. The static IR drop of 3% per
 rail is shared as 1% to the partition and 2% to the top.

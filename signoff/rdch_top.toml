@@ -70,6 +70,17 @@ lef = "build/flow/rdch_group/abstract/rdch_group.lef"
 gds = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds"
 lib = { slow = "build/flow/rdch_group/abstract/rdch_group_ss.lib", typical = "build/flow/rdch_group/abstract/rdch_group_tt.lib", fast = "build/flow/rdch_group/abstract/rdch_group_ff.lib" }
 
+# AXI4-Lite port
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the port answers only OKAY (0) or SLVERR (2), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "every register and coefficient half is a 32-bit word, so the two low byte-address bits select nothing"
+
 # Crossings
 [[crossing]]
 scheme = "synchroniser"

@@ -9,49 +9,78 @@ aligned 256-bit rows for the sequence detector, keeps the forward and reverse
 coefficient sets, and holds the AXI4-Lite registers. It is implemented in
 ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![rdch_top after placement](runs/images/r04_rdch_top_place.png)
+![rdch_top after routing (r07)](runs/images/r07_rdch_top_final.png)
 
-The design is **not signed off**. It has been taken through placement at both
-levels; clock trees, routing, GDS and a whole `signoff` run are still to come.
-RTL freeze has not been declared.
+The design is **not signed off**. The partition passes `signoff` whole (r06,
+SIGNOFF PASS). The top has been routed to GDS and run whole (r07), and misses
+setup by 36.3 ps on ten partition-to-velocity paths, hold by 2.7 ps on two SRAM
+address pins and the slew limit on one net; no ECO has run yet. Every open
+item stands in `signoff/pending` with its figure.
+
+RTL freeze is declared with this pass: the RTL in `rtl/` is the one that both
+levels were built from, unchanged since commit 0f7017a, and coverage (90% of
+lines and branches) runs in CI. From here on an RTL change needs a reason from
+a report, a review or a failing test, named in its commit.
 
 ## Targets and results
 
-Figures at placement use ideal clocks and placement parasitics, and those of
-the top rest on the abstract SRAM views, so they are estimates. "Not run"
-marks a target that no run has measured yet.
+Figures are `signoff`'s, on extracted parasitics with propagated clocks,
+unless the row says otherwise. The top of r07 was placed and routed on the
+abstract of the routed partition of r05 and is timed and checked with the
+partition of r06, which has the same footprint and pins.
 
 | target (from the specification) | limit | measured | run |
 |---|---|---|---|
-| clk_core at SS, 5% OCV, 27 ps uncertainty | 0.8889 ns | partition +26.5 ps, top +21.95 ps setup slack after placement | r03, r04 |
+| clk_core at SS, 5% OCV, 27 ps uncertainty | 0.8889 ns | partition setup +27.4 ps; top -36.3 ps (10 endpoints) | r06, r07 |
+| hold at FF | no violation | partition +11.2 ps; top -2.7 ps (2 endpoints) | r06, r07 |
 | sustained per-track sample rate | at least 135 MS/s | 135.01 MS/s, no sample lost | bench `workload` |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | 28 of 30, and 15 of 20 with 1 proved equivalent | `signoff` mutants |
+| coverage of lines and branches | 90% each | partition 99.3% and 96.2%; top 99.1% and 96.5% | r06, CI |
+| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | partition 28 and 18; top 29 and 17 | r06, CI |
 | per-track timing loop | at most 18 cycles | 17 cycles | plan, model self-test |
 | velocity loop | at most 10 cycles | 6 cycles, by stage count | plan |
-| partition size | 26,000 cells planned, `EQ_TAPS` 8 to 16 | 35,839 cells at `EQ_TAPS` = 8 (47,731 at 12) | r03, r01 |
+| partition size | 26,000 cells planned, `EQ_TAPS` 8 to 16 | 35,839 cells at `EQ_TAPS` = 8 | r06 |
 | top's own logic | 14,000 cells planned | 34,473 cells | r04 |
-| partition floorplan | 2:1 at 52% | 137.2 x 68.6 um, 51.9% | r03 |
-| top floorplan | 54%, channels at most 12 um | 586.9 x 151.2 um, 54.0%, 11.88 um | r04 |
-| SLVT share of cells | at most 32% per level | partition 18.6%; top not run | r03 |
-| hold at SS and FF | no violation | not run (598 endpoints before hold repair at the top) | r04 |
-| insertion delay, skew, scheduled offsets | 350/595 ps, 80/100 ps, 120 ps | not run (no clock tree yet) | |
-| hold buffers | under 8% of cell area | not run | |
-| static IR drop | 3% per rail (1% partition, 2% top) | not run | |
-| DRC, LVS, antennas | none | not run | |
+| die areas | | partition 137.16 x 68.58 um (9,406 um2); top 586.87 x 151.2 um (88,735 um2) | r06, r07 |
+| utilization | 52% and 54% at the start | partition 58.1%, top 54.8% (plan's definition), routed | r06, r07 |
+| SLVT share of cells | at most 32% per level | partition 17.4%; top 19.2% | r06, r07 |
+| clk_core insertion, from the partition pin | 350 ps | 238.9 ps mean at SS | r06 |
+| skew in a partition | 80 ps | 31.6 ps; port registers within 24.8 ps of the mean | r06 |
+| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | not measured: the flat timing check needs the partitions' crossing exceptions first | r07 |
+| scheduled offsets | within 120 ps | none scheduled | |
+| hold buffers | under 8% of cell area | partition 2.66%; top 5.04% | r06, r07 |
+| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.58% / 0.63%; top 2.11% / 2.42% (VDD / VSS); sum 3.05% on VSS | r06, r07 |
+| DRC, LVS, routing | none | partition clean; top routing clean, 2 shorts in LVS | r06, r07 |
+| clock slew, port skew | 60 ps at TT; 44.4 ps | partition 19.0 ps, 24.8 ps; top 127.5 ps on 8 pins, 49.1 ps | r06, r07 |
+| slew at data pins | Liberty's 320 ps | partition clean; top 372.5 ps on 63 pins | r06, r07 |
+
+`make signoff` has not yet run end to end from a clean checkout. r06 and r07
+come from the same flow stages run one at a time, and r07's top was built
+beside the partition's rebuild from the r05 partition abstract (see its
+record), so a clean rebuild will give a top on r06's abstract.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff` lock, design, bench and mutants, the partition through global placement with the floorplan and scan checks, and `signoff --early` on both levels |
-| `make cases` | regenerates `tests/cases` from the reference model |
-| `make model-test` | model self-test and the long closed-loop run |
-| `make place-rdch_group`, `make place-rdch_top` | the flow through placement, each stage rerun only when its inputs change |
-| `make bench` | `signoff` lock, design and bench at both levels |
+| `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
+| `make signoff` | every level from RTL to GDS, a whole `signoff` run of the partition and then of the top, and the own checks; it takes hours and fails at the end if anything missed |
+| `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
+| `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |
+| `make own-checks` | scan shift through every chain, the four-state reset simulation and the checks below, each miss written to `signoff/pending` |
+| `make checks-bad`, `make scan-shift-bad`, `make xreset-bad` | each own check run on its bad input, where it must fail |
+| `make cases`, `make model-test`, `make bench` | the model's cases, its self-test, and `signoff` lock, design and bench at both levels |
 
 Build outputs go to `build/`. The flow stages skip themselves when the hash of
 their inputs is unchanged, so a fresh checkout rebuilds everything and a later
-run restarts at the stage that changed.
+run restarts at the stage that changed. The top's synthesis reads the
+partition's abstract, so a change to the partition rebuilds the top as well.
+
+The own checks cover what `signoff` does not measure: flat timing across the
+hierarchy in `sta` (both final netlists and SPEFs, both modes, SS and FF), the
+`clk_core` insertion delay and skew from those arrivals, the skew schedule in
+`constraints/skew_schedule.csv` (empty, since no offset is scheduled), the
+SLVT share of cells, the hold-buffer share of cell area, utilization by the
+plan's definition and the sum of the two levels' IR drops.
 
 ## Tools
 

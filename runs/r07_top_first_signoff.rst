@@ -52,10 +52,23 @@ The run's lines for the checks that failed::
             fail shorts: 2 shorts: VDD to VSS to _022_ to _347_ (the database has no metal on M5 at 293.352 0.540 um), net5073 to the inside of u_group0
     FAIL  macros       14 of 15 items passed, 1001 s
             fail lef/rdch_group: 11 differences from the LEF that the layout was made with
+    FAIL  ir           0 of 2 items passed, 1143 s
+            fail drop/VDD: 2.1117 % (at most 2), 14.8 mV at u_group2 (367.956, 121.952)
+            fail drop/VSS: 2.4233 % (at most 2), 17 mV at u_group2 (367.956, 121.568)
+    FAIL  drc          3 of 9 items passed, 3378 s
+            fail rule/M5.AUX.3: 61642 of 'M5 may not bend' at (314.57, 64.24) in rdch_top [...]; stock blocks have none
+            fail rule/M5.S.2: 214 of 'Min. vertical spacing between M5 : 40nm' [...]; stock blocks have none
+            fail rule/M5.W.3: 17794 of 'M5 horizontal width may not be an even integer multiple of its minimum width' [...]
+            fail rule/M6.W.2: 362 of 'Max. vertical width of M6 : 640nm' at (309.59, 39.74) in rdch_top [...]
+            fail rule/M6.W.3: 40 of 'M6 vertical width may not be an even integer multiple of its minimum width' [...]
+            fail rule/V6.S.1-2-3: 25615 of 'Min. spacing between V6 : 45nm' [...] (in the grid's via arrays, give add_pdn_connect a wider -cut_pitch)
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF FAIL rdch_top (not signed off): 20 passed; failed: structure, macros, ir, drc, lvs, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 Size, placement, design, equivalence, parasitics, corners, grid, crossings,
-bench, power, coverage, constraints, exceptions, SDC, routing and gate-level
-simulation passed. ``lock`` was not applicable in the work tree where the run
+bench, power (141.5 mW at TT on normal traffic, each partition counted with its
+own run's 23.5 mW), coverage, mutants, constraints, exceptions, SDC, routing,
+RTL match, gate-level simulation, goals and levels passed. ``lock`` was not applicable in the work tree where the run
 was made, which has no locked limits beside it; the same configuration passes
 ``lock`` in the repository. With the ``[[allow]]`` entries in place,
 ``signoff run --only structure`` passes (7 of 7).
@@ -74,5 +87,16 @@ Causes, as far as they were traced:
   partition obstructions and checking it with r06's layout. A top rebuilt on
   r06's abstract removes both. The M5 short at (293.352, 0.540) um, next to
   the coefficient SRAM, was not traced.
-* The IR drop is over the top's 2% with the supplies fed over all M9 pins. The
-  drop of the two levels adds to 3.05% on VSS.
+* The IR drop is over the top's 2% with the supplies fed over all M9 pins,
+  worst at partition 2's pins. The drop of the two levels adds to 3.05% on
+  VSS.
+* The DRC classes cluster east of the coefficient SRAM and along the north
+  edge, and were not traced in this pass. The V6 spacing class points at a
+  power-grid via array.
+
+Own checks on this top: SLVT and hold-buffer shares and utilization pass.
+Flat timing ran on both final netlists and SPEFs, and its worst paths are the
+partitions' sample FIFO crossings, which it times without the partitions'
+crossing exceptions, so its insertion and skew figures were not taken. The
+scan shift simulation of the routed top had not finished when the pass
+ended.

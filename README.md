@@ -12,10 +12,12 @@ ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 ![rdch_top after routing (r07)](runs/images/r07_rdch_top_final.png)
 
 The design is **not signed off**. The partition passes `signoff` whole (r06,
-SIGNOFF PASS). The top has been routed to GDS and run whole (r07), and misses
-setup by 36.3 ps on ten partition-to-velocity paths, hold by 2.7 ps on two SRAM
-address pins and the slew limit on one net; no ECO has run yet. Every open
-item stands in `signoff/pending` with its figure.
+SIGNOFF PASS). The top has been routed to GDS and run whole (r07, SIGNOFF
+FAIL, 20 checks passed). It misses setup by 36.3 ps on ten partition-to-velocity
+paths, hold by 2.7 ps on two SRAM address pins, its 2% IR share, the clock
+slew and port skew limits, the slew limit on one net, LVS on two shorts and
+DRC in six rule classes; no ECO has run yet. Every open item stands in
+`signoff/pending` with its figure.
 
 RTL freeze is declared with this pass: the RTL in `rtl/` is the one that both
 levels were built from, unchanged since commit 0f7017a, and coverage (90% of
@@ -49,7 +51,7 @@ partition of r06, which has the same footprint and pins.
 | scheduled offsets | within 120 ps | none scheduled | |
 | hold buffers | under 8% of cell area | partition 2.66%; top 5.04% | r06, r07 |
 | static IR drop | 3% per rail (1% partition, 2% top) | partition 0.58% / 0.63%; top 2.11% / 2.42% (VDD / VSS); sum 3.05% on VSS | r06, r07 |
-| DRC, LVS, routing | none | partition clean; top routing clean, 2 shorts in LVS | r06, r07 |
+| DRC, LVS, routing | none | partition clean; top routing clean, 2 shorts in LVS, 6 DRC rule classes beyond a stock block's | r06, r07 |
 | clock slew, port skew | 60 ps at TT; 44.4 ps | partition 19.0 ps, 24.8 ps; top 127.5 ps on 8 pins, 49.1 ps | r06, r07 |
 | slew at data pins | Liberty's 320 ps | partition clean; top 372.5 ps on 63 pins | r06, r07 |
 

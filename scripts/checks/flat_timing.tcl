@@ -33,6 +33,24 @@ read_parasitics
 set clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+# Bound each partition's sample FIFO crossing as the partition's own constraints do
+# The top's constraints read the partitions as timing views, which hide these
+# paths, so they carry no exception for them. Partition g's converter clock is
+# adc_clk<g> at the top. The bound is one core period with latency ignored, and
+# hold has no meaning across the asynchronous pair.
+set core_period [get_property [get_clocks clk_core] period]
+foreach instance $partitions {
+    if {![regexp {(\d+)$} $instance -> group]} {
+        error "partition instance $instance has no group number"
+    }
+    set converter [get_clocks adc_clk$group]
+    set_max_delay -ignore_clock_latency $core_period -from $converter -to [get_clocks clk_core]
+    set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk_core] -to $converter
+    set_false_path -hold -from $converter -to [get_clocks clk_core]
+    set_false_path -hold -from [get_clocks clk_core] -to $converter
+}
+puts "PROGRESS partition crossings bounded at $core_period ps"
 read_parasitics
 puts "PROGRESS constraints and parasitics read"
 

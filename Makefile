@@ -93,7 +93,7 @@ signoff-group: final-rdch_group
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
 
-signoff-top: abstract-rdch_group final-rdch_top
+signoff-top: abstract-rdch_group eco-rdch_top
 	mkdir -p build/signoff
 	$(SIGNOFF) run signoff/rdch_top.toml --out build/signoff/rdch_top -j $(JOBS) || echo "signoff rdch_top" >> $(SIGNOFF_STATUS)
 

@@ -461,6 +461,23 @@ registers lie in the centre near the AXI pins. The top routes to M7, with power
 on M8 and M9. Utilization of the top is the area of its cells, SRAMs and
 partition footprints over the core area, and starts at 54%.
 
+The top's power grid carries the stock M5 and M6 straps over its own area,
+M7 straps every 21.6 um there, and a mesh of M8 and M9 over the whole die.
+M6 straps are kept off the partitions, whose open M6 band carries the top's
+buses. Each partition is joined by M7 straps every 10.8 um that cross its M6
+pins. The static drop analysis feeds a partition's current into its pins at
+their centre, so the drop at the top is set by the path from the M9 straps to
+that column. A VSS and VDD pair of M7 straps therefore straddles each
+partition's centre, an M9 pair is centred over it (the M9 pitch of 16.56 um
+divides the partition pitch), and the M8 straps, 1.1 um wide, lie either side
+of each pair of the partition's M6 pins. Straps wider than 1 um need 1 um of
+space on M8 and M9. The first routed top (r07) fed the partitions through
+M7 straps every 10.8 um from an M8 mesh every 16 um, and dropped 2.42% on VSS
+at the partition's centre. Its M5 straps were joined to M8 by stacked vias
+whose M6 pads broke the width and spacing rules, which is why the top's own
+area now has M6 and M7 straps. M6 to M7 and M8 to M9 vias use a wider cut
+pitch than pdngen's default, whose cuts break the deck's spacing rules.
+
 The static IR-drop limit of 3% per rail is shared out as 1% to the partition
 and 2% to the top, since the drops of the levels add.
 
@@ -518,8 +535,10 @@ scheduled offsets                               120 ps   none planned
 
 The top's tree treats each partition clock pin as a sink with the partition's
 own insertion delay, which the tree builder reads from the partition's timing
-view. SRAM clock pins are taken off the tree before it is built and hung on the
-leaf of the nearest register of their clock afterwards. The tree builder
+view. SRAM clock pins are taken off the tree before it is built. Afterwards each
+one gets a buffer of its own beside the pin, fed from the net that feeds the
+leaf buffer of the nearest register, so that it arrives with that leaf. In r07
+the pins were hung on the leaf itself and slowed its edge to 127 ps. The tree builder
 balances each clock alone, so ``aclk`` is then delayed at its root by buffers
 until its registers' mean arrival is within 15 ps of the ``clk_core``
 registers' at SS. The top's registers that talk to partition ``g`` are meant

@@ -19,7 +19,7 @@ FLOW_SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/syn
 	$(FLOW_DIR)/$(1)/flow.sdc $(RDCH_ROOT)/constraints/$(1)_func.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/$(1)/floorplan.mk $(FLOW_DIR)/$(1)/die_area.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
 	$(FLOW_DIR)/scan_swap.tcl
-FLOW_PDN_INPUTS = $(FLOW_DIR)/$(1)/pdn.tcl
+FLOW_PDN_INPUTS = $(FLOW_DIR)/$(1)/pdn.tcl $(wildcard $(FLOW_DIR)/$(1)/post_pdn.tcl)
 FLOW_GPLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/supplies.tcl
 FLOW_PLACE_INPUTS = $(FLOW_DIR)/$(1)/place.mk
 FLOW_CTS_INPUTS = $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/pre_cts.tcl $(FLOW_DIR)/post_cts.tcl $(wildcard $(FLOW_DIR)/$(1)/*_cts.tcl)
@@ -63,13 +63,41 @@ route-$(1): grt-$(1)
 	@$(FLOW_RUN) $(1) route grt "" \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-final-$(1): route-$(1)
-	@$(FLOW_RUN) $(1) final route "$(call FLOW_FINAL_INPUTS,$(1))" \
-	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+final-$(1): route-$(1) $(FLOW_FINAL_FILES_$(1))
+	@$(FLOW_RUN) $(1) final route "$(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_FINAL_FILES_$(1))" \
+	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))
 endef
+
+# The partition's GDS for the top's merge, with its via cells renamed
+# Generated vias are named after their rule and cut array only. The partition's
+# VIA45_1_2_58_58 has a 0.504 um M5 pad and the top's a 0.12 um one, and the
+# merge joined both into one cell, which shorted the top's supplies.
+FLOW_GROUP_GDS = $(FLOW_BUILD)/rdch_top/partition_gds/rdch_group.gds
+FLOW_FINAL_FILES_rdch_top = $(FLOW_GROUP_GDS) $(RDCH_ROOT)/scripts/rename_gds_cells.py
+FLOW_FINAL_ARGS_rdch_top = ADDITIONAL_GDS=$(FLOW_GROUP_GDS)
+
+$(FLOW_GROUP_GDS): $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.gds $(RDCH_ROOT)/scripts/rename_gds_cells.py
+	mkdir -p $(dir $@)
+	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $< $@ --prefix rdch_group_
 
 $(eval $(call FLOW_LEVEL,rdch_group,,))
 $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch_group.lef $(FLOW_GROUP_ABSTRACT)/rdch_group_ss.lib $(FLOW_GROUP_ABSTRACT)/rdch_group_ff.lib,abstract-rdch_group))
+
+# ECO on the top's routed database
+# Setup, hold, slew and capacitance are repaired on the extracted parasitics,
+# only new and resized cells move, and their nets are routed again. The result
+# is the filled database of the variant eco, whose final report and GDS are
+# written as in the base flow.
+FLOW_TOP_BASE = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/base
+FLOW_TOP_ECO = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/eco
+
+.PHONY: eco-rdch_top
+eco-rdch_top: final-rdch_top
+	@$(FLOW_RUN) rdch_top eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
+	    run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco.tcl RUN_LOG_NAME_STEM=eco \
+	    RDCH_ECO_SPEF=$(FLOW_TOP_BASE)/6_final.spef RDCH_ECO_RESULTS=$(FLOW_TOP_ECO)
+	@$(FLOW_RUN) rdch_top eco_final eco "$(FLOW_FINAL_FILES_rdch_top)" \
+	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_rdch_top)
 
 # Partition abstract for the top
 # It is written from the routed partition. CI writes it from the placed one

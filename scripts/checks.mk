@@ -5,7 +5,7 @@ PYTHON ?= python3
 
 # Inputs: each level's final results and signoff reports
 CHECKS_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/base
-CHECKS_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/base
+CHECKS_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/eco
 CHECKS_TOP ?= rdch_top
 CHECKS_PARTITIONS ?= u_group0,u_group1,u_group2,u_group3
 CHECKS_GROUP_NETLIST ?= $(CHECKS_GROUP_RESULTS)/6_final.v

@@ -8,8 +8,9 @@ related_clocks = [["aclk", "clk_core"]]
 
 [files]
 synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_2_yosys.v"
-odb = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.odb"
-gds = "build/flow/rdch_top/results/asap7/rdch_top/base/6_final.gds"
+# The layout is the ECO stage's, made from the routed database
+odb = "build/flow/rdch_top/results/asap7/rdch_top/eco/6_final.odb"
+gds = "build/flow/rdch_top/results/asap7/rdch_top/eco/6_final.gds"
 
 # Modes
 [[mode]]

@@ -5,6 +5,7 @@ export PRE_FLOORPLAN_TCL = $(RDCH_ROOT)/flow/rdch_top/die_area.tcl
 export FOOTPRINT_TCL = $(RDCH_ROOT)/flow/rdch_top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(RDCH_ROOT)/flow/scan_swap.tcl
 export PDN_TCL = $(RDCH_ROOT)/flow/rdch_top/pdn.tcl
+export POST_PDN_TCL = $(RDCH_ROOT)/flow/rdch_top/post_pdn.tcl
 
 # Row halos around every macro
 export MACRO_PLACE_HALO = 2 2

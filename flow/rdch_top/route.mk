@@ -9,8 +9,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # Repair margins
+# With a setup margin of 5 ps the routed top missed setup by 36 ps from the
+# partitions' outputs into the velocity estimator. A hold margin of 25 ps
+# instead of 15 nearly tripled the hold endpoints to repair (5,919), so the
+# few hold misses that routing leaves go to the ECO stage.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 5
+export SETUP_SLACK_MARGIN = 30
+
+# ECO margins on the extracted parasitics
+export RDCH_ECO_SETUP_MARGIN = 10
+export RDCH_ECO_HOLD_MARGIN = 10
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

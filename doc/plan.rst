@@ -530,7 +530,7 @@ clk_core insertion in a partition, from its pin 350 ps   280 ps
 clk_core insertion from the top root            595 ps   about 480 ps
 skew in a partition                             80 ps    40 ps
 skew through the hierarchy                      100 ps   60 ps
-scheduled offsets                               120 ps   none planned
+scheduled offsets                               120 ps   +25 ps, velocity input rank
 =============================================== ======== ========
 
 The top's tree treats each partition clock pin as a sink with the partition's
@@ -541,7 +541,14 @@ leaf buffer of the nearest register, so that it arrives with that leaf. In r07
 the pins were hung on the leaf itself and slowed its edge to 127 ps. The tree builder
 balances each clock alone, so ``aclk`` is then delayed at its root by buffers
 until its registers' mean arrival is within 15 ps of the ``clk_core``
-registers' at SS. The top's registers that talk to partition ``g`` are meant
+registers' at SS. One offset is scheduled. The velocity estimator's input rank
+(``skew_five_in`` and ``freq_five_in``, 168 registers) takes the far
+partitions' group words across the die through a multiply by five, and after
+routing missed setup by up to 42 ps while the carry-save stage behind it has
+about 180 ps to spare. The top's ECO stage therefore puts two buffers between
+each of its leaves and its clock pins, about 45 ps, which moves the rank from
+about 18 ps before the mean to a target of 25 ps after it. The offsets are
+listed in ``constraints/skew_schedule.csv``. The top's registers that talk to partition ``g`` are meant
 to be clocked from the branch that feeds its clock pin. The flow does not do
 that yet, and the port skew at the partitions is whatever the balanced tree
 gives. Hold buffers must stay under 8% of the cell area at each level.

@@ -67,6 +67,7 @@ record), so a clean rebuild will give a top on r06's abstract.
 | `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
 | `make signoff` | every level from RTL to GDS, a whole `signoff` run of the partition and then of the top, and the own checks; it takes hours and fails at the end if anything missed |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
+| `make eco-rdch_top` | the top's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, new and resized cells legalized and their nets rerouted, then the final report and GDS of the variant `eco`, which `signoff` and the own checks read |
 | `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation and the checks below, each miss written to `signoff/pending` |
 | `make checks-bad`, `make scan-shift-bad`, `make xreset-bad` | each own check run on its bad input, where it must fail |

@@ -16,8 +16,10 @@ r04   rdch_top     placement  +21.95 ps    0          598 fail not run  not run 
 r05   rdch_group   signoff    +28.5 ps     0          +12.7 ps 0        0       5,288 um2
 r06   rdch_group   signoff    +27.4 ps     0          +11.2 ps 0        0       5,298 um2
 r07   rdch_top     signoff    -36.3 ps     -132.5 ps  -2.7 ps  0        see r07 see r07
+r08   rdch_top     signoff    +9.2 ps      0          +3.3 ps  0        0       see r08
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
 plan's definition of its utilization. r06 is the first run with SIGNOFF PASS,
-for the partition. r07 is the first whole run of the top.
+for the partition. r07 is the first whole run of the top, and r08 the first
+on the signed-off partition, after the top's ECO stage.

@@ -92,7 +92,10 @@ The run was made with r07's rows still in ``signoff/pending``, so ``slack``,
 ``macros``, ``lvs``, ``ir`` and ``drc`` fail only on their stale rows
 ("nothing fails under the pending row"), and ``clocks`` fails on the port skew
 at TT and FF, which r07's row (SS only) did not name. The rows were rewritten
-after the run. Every other check passed, among them power (141.75 mW at TT on
+after the run, and ``signoff run --only slack,electrical,clocks,macros`` on the
+same databases then passed ``slack`` (42 of 42) and ``macros`` and read
+``clocks`` and ``electrical`` as OPEN; ``ir``, ``lvs`` and ``drc`` were not run
+again. Every other check passed, among them power (141.75 mW at TT on
 normal traffic), gate-level simulation, equivalence, crossings, coverage,
 mutants (29 of 30 and 17 of 20) and levels. The DRC deck ran on 189 of the
 die's 944 windows, as signoff draws them.

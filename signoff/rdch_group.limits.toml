@@ -38,3 +38,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 137.16 x 68.58 um, a 2:1 core at 52% of the synthesized area
+[[goal]]
+figure = "die_area_um2"
+max = 9407

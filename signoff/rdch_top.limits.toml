@@ -80,3 +80,8 @@ output_ns = [0.0, 0.72]
 [[goal]]
 figure = "bench_track_msps"
 min = 135.0
+
+# outline at RTL freeze: 586.87 x 151.2 um, four partitions in a row with 11.88 um channels, 54% by the plan's definition
+[[goal]]
+figure = "die_area_um2"
+max = 88735

@@ -8,9 +8,14 @@ RTL_FILES ?= $(if $(wildcard $(RDCH_ROOT)/rtl/files.f),$(addprefix $(RDCH_ROOT)/
 # Flow settings for every level
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 is barred because it has no scan twin.
+# Each level runs on a fixed thread count, so a rebuild repeats the recorded
+# placement and routing exactly. The top's 10 leave room for the partition's
+# signoff run beside it.
 FLOW_CORES ?= 8
+FLOW_CORES_rdch_group ?= 8
+FLOW_CORES_rdch_top ?= 10
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_RUN = FLOW_CORES=$(FLOW_CORES) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES)' $(FLOW_DIR)/run_stage.sh
+FLOW_RUN = FLOW_CORES=$(FLOW_CORES_$(1)) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES)' $(FLOW_DIR)/run_stage.sh $(1)
 
 # Inputs of each stage
 FLOW_VIEW_FILES = $(wildcard $(RDCH_ROOT)/views/*.lef $(RDCH_ROOT)/views/*.lib)
@@ -32,39 +37,39 @@ define FLOW_LEVEL
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 
 synth-$(1): $(3)
-	@$(FLOW_RUN) $(1) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
+	@$(call FLOW_RUN,$(1)) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
 	    do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan-$(1): synth-$(1)
-	@$(FLOW_RUN) $(1) floorplan synth "$(call FLOW_FLOORPLAN_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) floorplan synth "$(call FLOW_FLOORPLAN_INPUTS,$(1))" \
 	    do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
 pdn-$(1): floorplan-$(1)
-	@$(FLOW_RUN) $(1) pdn floorplan "$(call FLOW_PDN_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) pdn floorplan "$(call FLOW_PDN_INPUTS,$(1))" \
 	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 gplace-$(1): pdn-$(1)
-	@$(FLOW_RUN) $(1) gplace pdn "$(call FLOW_GPLACE_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) gplace pdn "$(call FLOW_GPLACE_INPUTS,$(1))" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place-$(1): gplace-$(1)
-	@$(FLOW_RUN) $(1) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts-$(1): place-$(1)
-	@$(FLOW_RUN) $(1) cts place "$(call FLOW_CTS_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) cts place "$(call FLOW_CTS_INPUTS,$(1))" \
 	    do-4_1_cts do-4_cts
 
 grt-$(1): cts-$(1)
-	@$(FLOW_RUN) $(1) grt cts "$(call FLOW_ROUTE_INPUTS,$(1))" \
+	@$(call FLOW_RUN,$(1)) grt cts "$(call FLOW_ROUTE_INPUTS,$(1))" \
 	    do-5_1_grt
 
 route-$(1): grt-$(1)
-	@$(FLOW_RUN) $(1) route grt "" \
+	@$(call FLOW_RUN,$(1)) route grt "" \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-$(1): route-$(1) $(FLOW_FINAL_FILES_$(1))
-	@$(FLOW_RUN) $(1) final route "$(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_FINAL_FILES_$(1))" \
+	@$(call FLOW_RUN,$(1)) final route "$(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_FINAL_FILES_$(1))" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))
 endef
 
@@ -93,10 +98,10 @@ FLOW_TOP_ECO = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/eco
 
 .PHONY: eco-rdch_top
 eco-rdch_top: final-rdch_top
-	@$(FLOW_RUN) rdch_top eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
+	@$(call FLOW_RUN,rdch_top) eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    RDCH_ECO_SPEF=$(FLOW_TOP_BASE)/6_final.spef RDCH_ECO_RESULTS=$(FLOW_TOP_ECO)
-	@$(FLOW_RUN) rdch_top eco_final eco "$(FLOW_FINAL_FILES_rdch_top)" \
+	@$(call FLOW_RUN,rdch_top) eco_final eco "$(FLOW_FINAL_FILES_rdch_top)" \
 	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_rdch_top)
 
 # Partition abstract for the top
@@ -109,7 +114,7 @@ GROUP_ABSTRACT_SPEF = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),,$(FLOW_BUILD)
 
 .PHONY: abstract-rdch_group
 abstract-rdch_group: $(GROUP_ABSTRACT_FROM)-rdch_group
-	@$(FLOW_RUN) rdch_group abstract $(GROUP_ABSTRACT_FROM) "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
+	@$(call FLOW_RUN,rdch_group) abstract $(GROUP_ABSTRACT_FROM) "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/$(GROUP_ABSTRACT_DB) \
 	    RDCH_ABSTRACT_SPEF=$(GROUP_ABSTRACT_SPEF) RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)

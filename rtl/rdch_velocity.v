@@ -71,10 +71,39 @@ module rdch_velocity (
         end
     endfunction
 
+    // Four 36-bit words, each times sixteen
+    function [143:0] shift_four;
+        input [143:0] words;
+        begin
+            shift_four = {words[139:108], 4'd0, words[103:72], 4'd0, words[67:36], 4'd0, words[31:0], 4'd0};
+        end
+    endfunction
+
+    // Low 32 bits of a carry-save step
+    function [31:0] skew_sum_word;
+        input [35:0] first;
+        input [35:0] second;
+        input [35:0] third;
+        reg   [35:0] word;
+        begin
+            word = save_sum(first, second, third);
+            skew_sum_word = word[31:0];
+        end
+    endfunction
+
+    function [31:0] skew_carry_word;
+        input [35:0] first;
+        input [35:0] second;
+        input [35:0] third;
+        reg   [35:0] word;
+        begin
+            word = save_carry(first, second, third);
+            skew_carry_word = word[31:0];
+        end
+    endfunction
+
     reg  [79:0]  freq_in;
     reg  [63:0]  skew_in;
-    reg  [99:0]  freq_five_in;
-    reg  [83:0]  skew_five_in;
     reg  [3:0]   counted;
     reg  [43:0]  freq_sum_save;
     reg  [35:0]  skew_sum_save;
@@ -86,12 +115,10 @@ module rdch_velocity (
     reg  [19:0]  freq_average;
     reg  [15:0]  skew_average;
 
-    wire [99:0]  freq_five;
-    wire [83:0]  skew_five;
     wire [143:0] freq_term;
     wire [127:0] skew_term;
-    wire [143:0] freq_five_term;
-    wire [127:0] skew_five_term;
+    wire [143:0] freq_four_term;
+    wire [127:0] skew_four_term;
     wire [35:0]  freq_partial_sum;
     wire [35:0]  freq_partial_carry;
     wire [35:0]  skew_partial_sum;
@@ -102,6 +129,12 @@ module rdch_velocity (
     wire [35:0]  skew_save_carry;
     wire [71:0]  freq_five_reduced;
     wire [71:0]  skew_five_reduced;
+    wire [71:0]  freq_eighty_reduced;
+    wire [71:0]  skew_eighty_reduced;
+    wire [35:0]  freq_merge_sum;
+    wire [35:0]  freq_merge_carry;
+    wire [35:0]  skew_merge_sum;
+    wire [35:0]  skew_merge_carry;
     wire [21:0]  freq_sum;
     wire [17:0]  skew_sum;
     wire [35:0]  freq_third;
@@ -109,18 +142,8 @@ module rdch_velocity (
 
     genvar group;
 
-    // Five times each group value for the division by three below
-    generate
-        for (group = 0; group < 4; group = group + 1) begin : g_five
-            assign freq_five[25*group +: 25] = {{5{group_freq[20*group+19]}}, group_freq[20*group +: 20]} + {{3{group_freq[20*group+19]}}, group_freq[20*group +: 20], 2'd0};
-            assign skew_five[21*group +: 21] = {{5{group_skew[16*group+15]}}, group_skew[16*group +: 16]} + {{3{group_skew[16*group+15]}}, group_skew[16*group +: 16], 2'd0};
-        end
-    endgenerate
-
     // Input register, with the flags of the groups that count
     always @(posedge clk) begin
-        freq_five_in <= freq_five;
-        skew_five_in <= skew_five;
         if (rst) begin
             freq_in <= 80'd0;
             skew_in <= 64'd0;
@@ -138,8 +161,8 @@ module rdch_velocity (
         for (group = 0; group < 4; group = group + 1) begin : g_term
             assign freq_term[36*group +: 36] = counted[group] ? {{16{freq_in[20*group+19]}}, freq_in[20*group +: 20]} : 36'd0;
             assign skew_term[32*group +: 32] = counted[group] ? {{16{skew_in[16*group+15]}}, skew_in[16*group +: 16]} : 32'd0;
-            assign freq_five_term[36*group +: 36] = counted[group] ? {{11{freq_five_in[25*group+24]}}, freq_five_in[25*group +: 25]} : 36'd0;
-            assign skew_five_term[32*group +: 32] = counted[group] ? {{11{skew_five_in[21*group+20]}}, skew_five_in[21*group +: 21]} : 32'd0;
+            assign freq_four_term[36*group +: 36] = {freq_term[36*group +: 34], 2'd0};
+            assign skew_four_term[32*group +: 32] = {skew_term[32*group +: 30], 2'd0};
         end
     endgenerate
 
@@ -152,17 +175,25 @@ module rdch_velocity (
     assign skew_save_sum = save_sum(skew_partial_sum, skew_partial_carry, {4'd0, skew_term[127:96]});
     assign skew_save_carry = save_carry(skew_partial_sum, skew_partial_carry, {4'd0, skew_term[127:96]});
 
-    // Reduce five times the sum and sixteen times that (eight words) to a carry-save
-    // pair of seventeen times it, leaving a multiply by 257 for the next stage
-    assign freq_five_reduced = reduce_eight(freq_five_term, {freq_five_term[139:108], 4'd0, freq_five_term[103:72], 4'd0, freq_five_term[67:36], 4'd0, freq_five_term[31:0], 4'd0});
-    assign skew_five_reduced = reduce_eight(widen(skew_five_term), widen({skew_five_term[123:96], 4'd0, skew_five_term[91:64], 4'd0, skew_five_term[59:32], 4'd0, skew_five_term[27:0], 4'd0}));
+    // Reduce 85 times the sum to a carry-save pair, leaving a multiply by 257
+    // for the next stage. Each term is taken once, four, sixteen and 64 times,
+    // so the multiply by five needs no carry chain ahead of the input register,
+    // which then takes the partitions' words straight from their pins.
+    assign freq_five_reduced = reduce_eight(freq_term, freq_four_term);
+    assign skew_five_reduced = reduce_eight(widen(skew_term), widen(skew_four_term));
+    assign freq_eighty_reduced = reduce_eight(shift_four(freq_term), shift_four(freq_four_term));
+    assign skew_eighty_reduced = reduce_eight(shift_four(widen(skew_term)), shift_four(widen(skew_four_term)));
+    assign freq_merge_sum = save_sum(freq_five_reduced[35:0], freq_five_reduced[71:36], freq_eighty_reduced[35:0]);
+    assign freq_merge_carry = save_carry(freq_five_reduced[35:0], freq_five_reduced[71:36], freq_eighty_reduced[35:0]);
+    assign skew_merge_sum = save_sum(skew_five_reduced[35:0], skew_five_reduced[71:36], skew_eighty_reduced[35:0]);
+    assign skew_merge_carry = save_carry(skew_five_reduced[35:0], skew_five_reduced[71:36], skew_eighty_reduced[35:0]);
 
     // Only the group count needs a reset, since no sum is taken while it is zero
     always @(posedge clk) begin
         freq_sum_save <= {freq_save_carry[21:0], freq_save_sum[21:0]};
         skew_sum_save <= {skew_save_carry[17:0], skew_save_sum[17:0]};
-        freq_five_save <= freq_five_reduced;
-        skew_five_save <= {skew_five_reduced[67:36], skew_five_reduced[31:0]};
+        freq_five_save <= {save_carry(freq_merge_sum, freq_merge_carry, freq_eighty_reduced[71:36]), save_sum(freq_merge_sum, freq_merge_carry, freq_eighty_reduced[71:36])};
+        skew_five_save <= {skew_carry_word(skew_merge_sum, skew_merge_carry, skew_eighty_reduced[71:36]), skew_sum_word(skew_merge_sum, skew_merge_carry, skew_eighty_reduced[71:36])};
         if (rst) begin
             group_count <= 3'd0;
         end else begin

@@ -5,6 +5,12 @@ FLOW_DIR := $(RDCH_ROOT)/flow
 FLOW_BUILD := $(RDCH_ROOT)/build/flow
 RTL_FILES ?= $(if $(wildcard $(RDCH_ROOT)/rtl/files.f),$(addprefix $(RDCH_ROOT)/,$(shell sed -e 's/\#.*//' $(RDCH_ROOT)/rtl/files.f)),$(wildcard $(RDCH_ROOT)/rtl/*.v))
 
+# Each level's sources
+# The partition reads only its own modules, so a change to the top's RTL
+# leaves the partition's stages up to date.
+RTL_FILES_rdch_group = $(addprefix $(RDCH_ROOT)/,$(shell sed -e 's/\#.*//' $(RDCH_ROOT)/rtl/rdch_group.f))
+RTL_FILES_rdch_top = $(RTL_FILES)
+
 # Flow settings for every level
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 is barred because it has no scan twin.
@@ -15,12 +21,12 @@ FLOW_CORES ?= 8
 FLOW_CORES_rdch_group ?= 8
 FLOW_CORES_rdch_top ?= 10
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-FLOW_RUN = FLOW_CORES=$(FLOW_CORES_$(1)) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES)' $(FLOW_DIR)/run_stage.sh $(1)
+FLOW_RUN = FLOW_CORES=$(FLOW_CORES_$(1)) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES_$(1))' $(FLOW_DIR)/run_stage.sh $(1)
 
 # Inputs of each stage
 FLOW_VIEW_FILES = $(wildcard $(RDCH_ROOT)/views/*.lef $(RDCH_ROOT)/views/*.lib)
 FLOW_GROUP_ABSTRACT = $(FLOW_BUILD)/rdch_group/abstract
-FLOW_SYNTH_INPUTS = $(RTL_FILES) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/synth.mk \
+FLOW_SYNTH_INPUTS = $(RTL_FILES_$(1)) $(FLOW_DIR)/$(1)/config.mk $(FLOW_DIR)/$(1)/synth.mk \
 	$(FLOW_DIR)/$(1)/flow.sdc $(RDCH_ROOT)/constraints/$(1)_func.sdc
 FLOW_FLOORPLAN_INPUTS = $(FLOW_DIR)/$(1)/floorplan.mk $(FLOW_DIR)/$(1)/die_area.tcl $(FLOW_DIR)/$(1)/floorplan.tcl \
 	$(FLOW_DIR)/scan_swap.tcl

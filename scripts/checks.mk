@@ -13,6 +13,7 @@ CHECKS_TOP_NETLIST ?= $(CHECKS_TOP_RESULTS)/6_final.v
 CHECKS_GROUP_SPEF ?= $(CHECKS_GROUP_RESULTS)/6_final.spef
 CHECKS_TOP_SPEF ?= $(CHECKS_TOP_RESULTS)/6_final.spef
 CHECKS_GROUP_ODB ?= $(CHECKS_GROUP_RESULTS)/6_final.odb
+CHECKS_GROUP_LIBERTY ?= build/flow/rdch_group/abstract/rdch_group_ss.lib
 CHECKS_TOP_ODB ?= $(CHECKS_TOP_RESULTS)/6_final.odb
 CHECKS_LEVELS ?= rdch_group,rdch_top
 CHECKS_SDC ?= constraints/$(CHECKS_TOP)_{mode}.sdc
@@ -27,6 +28,7 @@ CHECKS_FLAT_INPUTS = --top $(CHECKS_TOP) --partitions $(CHECKS_PARTITIONS) \
 	--top-netlist $(CHECKS_TOP_NETLIST) --partition-netlist $(CHECKS_GROUP_NETLIST) \
 	--top-spef $(CHECKS_TOP_SPEF) --partition-spef $(CHECKS_GROUP_SPEF)
 CHECKS_FLAT_SOURCES = $(CHECKS_TOP_NETLIST) $(CHECKS_GROUP_NETLIST) $(CHECKS_TOP_SPEF) $(CHECKS_GROUP_SPEF)
+CHECKS_INTERFACE = --top $(CHECKS_TOP) --top-netlist $(CHECKS_TOP_NETLIST) --partition-liberty $(CHECKS_GROUP_LIBERTY)
 CHECKS_DATABASES = --levels $(CHECKS_LEVELS) --partition-odb $(CHECKS_GROUP_ODB) --top-odb $(CHECKS_TOP_ODB)
 
 .PHONY: checks check-flat-timing check-clock-tree check-skew-schedule check-slvt-share \
@@ -51,11 +53,11 @@ check-flat-timing:
 
 check-clock-tree:
 	$(CHECKS_RUN)/clock_tree.py --arrivals-dir $(CHECKS_OUT)/flat_timing --partitions $(CHECKS_PARTITIONS) \
-	    --newer-than $(CHECKS_FLAT_SOURCES) $(CHECKS_LIST)
+	    $(CHECKS_INTERFACE) --out $(CHECKS_OUT)/clock_tree --newer-than $(CHECKS_FLAT_SOURCES) $(CHECKS_LIST)
 
 check-skew-schedule:
 	$(CHECKS_RUN)/skew_schedule.py --arrivals-dir $(CHECKS_OUT)/flat_timing --partitions $(CHECKS_PARTITIONS) \
-	    --partition-netlist $(CHECKS_GROUP_NETLIST) --out $(CHECKS_OUT)/skew_schedule \
+	    --partition-netlist $(CHECKS_GROUP_NETLIST) $(CHECKS_INTERFACE) --out $(CHECKS_OUT)/skew_schedule \
 	    --newer-than $(CHECKS_FLAT_SOURCES) $(CHECKS_LIST)
 
 # Database checks at each level
@@ -101,16 +103,24 @@ checks-bad:
 	$(call CHECKS_MUST_FAIL,flat_timing,$(CHECKS_RUN)/flat_timing.py $(CHECKS_FLAT_INPUTS) --modes func \
 	    --sdc '$(CHECKS_BAD_SDC)' --out $(CHECKS_BAD)/flat_timing,FAIL func: setup ss -.*misses: func setup ss)
 	$(PYTHON) $(CHECKS_CASES)/skewed_arrivals.py $(CHECKS_BAD)/clock_arrivals_skewed
-	$(call CHECKS_MUST_FAIL,clock_tree,$(CHECKS_RUN)/clock_tree.py \
-	    --arrivals-dir $(CHECKS_BAD)/clock_arrivals_skewed,misses: .*ss partition skew)
+	$(call CHECKS_MUST_FAIL,clock_tree,$(CHECKS_RUN)/clock_tree.py --arrivals-dir $(CHECKS_BAD)/clock_arrivals_skewed \
+	    --interface $(CHECKS_BAD)/clock_arrivals_skewed/interface_registers.csv \
+	    --out $(CHECKS_BAD)/clock_tree,misses: .*ss partition skew)
+	$(call CHECKS_MUST_FAIL,clock_tree_unfaced,$(CHECKS_RUN)/clock_tree.py \
+	    --arrivals-dir $(CHECKS_BAD)/clock_arrivals_skewed --interface $(CHECKS_CASES)/interface_no_group3.csv \
+	    --out $(CHECKS_BAD)/clock_tree,cannot run: .*no top register faces u_group3)
 	$(call CHECKS_MUST_FAIL,skew_schedule_port_register,$(CHECKS_RUN)/skew_schedule.py \
 	    --schedule $(CHECKS_CASES)/skew_schedule_port_register.csv --arrivals-dir $(CHECKS_BAD)/flat_timing \
-	    --partitions $(CHECKS_PARTITIONS) --partition-netlist $(CHECKS_GROUP_NETLIST) \
+	    --partitions $(CHECKS_PARTITIONS) --partition-netlist $(CHECKS_GROUP_NETLIST) $(CHECKS_INTERFACE) \
 	    --out $(CHECKS_BAD)/skew_schedule,is a partition port register)
 	$(call CHECKS_MUST_FAIL,skew_schedule_too_far,$(CHECKS_RUN)/skew_schedule.py \
 	    --schedule $(CHECKS_CASES)/skew_schedule_too_far.csv --arrivals-dir $(CHECKS_BAD)/flat_timing \
-	    --partitions $(CHECKS_PARTITIONS) --partition-netlist $(CHECKS_GROUP_NETLIST) \
+	    --partitions $(CHECKS_PARTITIONS) --partition-netlist $(CHECKS_GROUP_NETLIST) $(CHECKS_INTERFACE) \
 	    --out $(CHECKS_BAD)/skew_schedule,is outside [+]-120)
+	$(call CHECKS_MUST_FAIL,skew_schedule_interface_register,$(CHECKS_RUN)/skew_schedule.py \
+	    --schedule $(CHECKS_CASES)/skew_schedule_interface_register.csv --arrivals-dir $(CHECKS_BAD)/flat_timing \
+	    --partitions $(CHECKS_PARTITIONS) --partition-netlist $(CHECKS_GROUP_NETLIST) $(CHECKS_INTERFACE) \
+	    --out $(CHECKS_BAD)/skew_schedule,is a top register at the pins of u_group1)
 	$(call CHECKS_BAD_DATABASE,slvt_heavy,$(CHECKS_BAD)/slvt_heavy.odb)
 	$(call CHECKS_MUST_FAIL,slvt_share,$(CHECKS_RUN)/slvt_share.py --levels rdch_group \
 	    --partition-odb $(CHECKS_BAD)/slvt_heavy.odb --out $(CHECKS_BAD)/slvt_share,misses: rdch_group)

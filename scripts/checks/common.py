@@ -43,7 +43,7 @@ def need_file(path, what):
 
 def liberty_files(corner):
     """The kit's cells at every threshold voltage, the SRAMs' views and the coefficient SRAM's only view."""
-    kit = {"ss": "SS", "ff": "FF"}[corner]
+    kit = {"ss": "SS", "tt": "TT", "ff": "FF"}[corner]
     files = []
     for vt in ("L", "R", "SL"):
         for group, date in (("AO", "211120"), ("INVBUF", "220122"), ("OA", "211120"),
@@ -216,6 +216,48 @@ def read_schedule(path):
             raise CheckError(f"{path} line {line_number}: {instance} is listed twice")
         rows.append((instance, target, reason))
     return rows
+
+
+def interface_registers(netlist, partition_liberty, top, partitions, out, timeout):
+    """Top registers wired to a partition's timed pins through top logic only.
+
+    Returns {register: {partition: side}}, where side is from_partition, to_partition or both.
+    """
+    output = os.path.join(out, "interface_registers.csv")
+    settings = {
+        "liberty_files": liberty_files("ss") + [need_file(partition_liberty, "partition timing view")],
+        "netlist": need_file(netlist, "top netlist"),
+        "top": top,
+        "partitions": partitions,
+        "output": output,
+    }
+    progress(f"finding the top registers at the partition pins in {netlist}")
+    text = run_tool("sta", settings, os.path.join(os.path.dirname(__file__), "interface_registers.tcl"),
+                    os.path.join(out, "interface_registers.log"), timeout)
+    found = read_interface(output, partitions)
+    rows = sum(len(sides) for sides in found.values())
+    counted = int(number(figures(text), "interface_rows", "interface register session"))
+    if rows != counted:
+        raise CheckError(f"{output} holds {rows} rows, the session counted {counted}")
+    return found
+
+
+def read_interface(path, partitions):
+    """Rows register,partition,side written by interface_registers.tcl, with every partition faced."""
+    need_file(path, "interface registers")
+    lines = open(path).read().splitlines()
+    if not lines or lines[0] != "register,partition,side":
+        raise CheckError(f"{path}: unexpected header {lines[0] if lines else '(empty)'}")
+    found = {}
+    for line_number, line in enumerate(lines[1:], start=2):
+        fields = line.split(",")
+        if len(fields) != 3 or fields[1] not in partitions or fields[2] not in ("from_partition", "to_partition", "both"):
+            raise CheckError(f"{path} line {line_number}: expected register,partition,side: {line}")
+        found.setdefault(fields[0], {})[fields[1]] = fields[2]
+    for partition in partitions:
+        if not any(partition in sides for sides in found.values()):
+            raise CheckError(f"{path}: no top register faces {partition}")
+    return found
 
 
 PHYSICAL_CLASSES = ("CORE_SPACER", "CORE_WELLTAP", "CORE_ANTENNACELL", "ENDCAP", "ENDCAP_PRE", "ENDCAP_POST")

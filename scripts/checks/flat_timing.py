@@ -7,7 +7,9 @@ from concurrent.futures import ThreadPoolExecutor
 import common
 from common import CheckError
 
-CORNERS = ("ss", "ff")
+# The targets time setup and hold at SS and FF only. TT is run in the arrivals
+# mode for its clock arrivals, and its slack is reported without a limit.
+TIMED_CORNERS = ("ss", "ff")
 COUNTS = ("unannotated_drivers", "partially_annotated_drivers", "unclocked_registers", "unconstrained_endpoints")
 
 # Shift mode leaves the data pins of scan flops unconstrained, so that count is
@@ -61,44 +63,59 @@ def body(options):
     modes = options.modes.split(",")
     for mode in modes:
         common.need_file(options.sdc.format(mode=mode), f"{mode} constraints")
+    corners = options.corners.split(",")
+    unknown = [corner for corner in corners if corner not in ("ss", "tt", "ff")]
+    if unknown:
+        raise CheckError(f"unknown corners {unknown}")
+    jobs = [(mode, corner) for mode in modes for corner in corners
+            if corner in TIMED_CORNERS or mode == options.arrivals_mode]
+    if not jobs:
+        raise CheckError(f"no session: corners {options.corners} in modes {options.modes}")
 
     # Remove the arrivals of an earlier run, so that a failed session leaves none behind
-    for corner in CORNERS:
+    for corner in corners:
         stale = os.path.join(options.out, f"arrivals_{corner}.csv")
         if os.path.exists(stale):
             os.remove(stale)
 
-    jobs = [(mode, corner) for mode in modes for corner in CORNERS]
     with ThreadPoolExecutor(max_workers=options.jobs) as pool:
         outcomes = dict(zip(jobs, pool.map(lambda job: session(options, *job), jobs)))
 
     misses = []
     parts = []
     for mode in modes:
+        if not any(job[0] == mode for job in jobs):
+            continue
+        timed = [corner for corner in corners if corner in TIMED_CORNERS]
         slacks = []
         for name in ("setup", "hold"):
             values = []
-            for corner in CORNERS:
+            for corner in timed:
                 slack = outcomes[(mode, corner)][f"{name}_ps"]
                 values.append(f"{corner} {slack:+.1f}")
                 if slack < 0:
                     misses.append(f"{mode} {name} {corner}")
-            slacks.append(f"{name} " + " ".join(values))
+            if values:
+                slacks.append(f"{name} " + " ".join(values))
+        if "tt" in corners and mode == options.arrivals_mode:
+            slacks.append("tt arrivals only")
         parts.append(f"{mode}: " + ", ".join(slacks))
-        for corner in CORNERS:
+        for corner in corners:
+            if (mode, corner) not in outcomes:
+                continue
             outcome = outcomes[(mode, corner)]
             for name in FAILING_COUNTS:
                 if outcome[name]:
                     misses.append(f"{mode} {corner} {outcome[name]} {name.replace('_', ' ')}")
             if outcome.get("arrival_registers") == 0:
                 misses.append(f"{mode} {corner} no {options.clock} register arrivals")
-    figure = "; ".join(parts) + " ps"
+    figure = "; ".join(parts) + (" ps" if any(corner in TIMED_CORNERS for corner in corners) else "")
     if misses:
         figure += " (misses: " + ", ".join(misses) + ")"
     return not misses, figure
 
 
-arguments = common.parser("Setup and hold of the flat hierarchy, SS and FF, in every mode")
+arguments = common.parser("Setup and hold of the flat hierarchy, SS and FF, in every mode; clock arrivals")
 arguments.add_argument("--top", default="rdch_top")
 arguments.add_argument("--top-netlist", default=common.results("rdch_top", "6_final.v"))
 arguments.add_argument("--partition-netlist", default=common.results("rdch_group", "6_final.v"))
@@ -108,6 +125,7 @@ arguments.add_argument("--partitions", default=",".join(common.PARTITIONS))
 arguments.add_argument("--sdc", default=os.path.join(common.ROOT, "constraints", "rdch_top_{mode}.sdc"),
                        help="constraints of each mode, with {mode} in the path")
 arguments.add_argument("--modes", default="func,shift")
+arguments.add_argument("--corners", default="ss,tt,ff", help="tt runs in the arrivals mode only")
 arguments.add_argument("--clock", default="clk_core")
 arguments.add_argument("--arrivals-mode", default="func", help="mode whose clock arrivals are written")
 arguments.add_argument("--out", default=os.path.join(common.ROOT, "build", "checks", "flat_timing"))

@@ -32,41 +32,62 @@ def port_registers(options):
 
 def body(options):
     partitions = options.partitions.split(",")
+    corners = options.corners.split(",")
     schedule = common.read_schedule(options.schedule)
-    common.progress(f"skew_schedule: {len(schedule)} scheduled offsets in {options.schedule}")
+    if schedule:
+        common.progress(f"skew_schedule: {len(schedule)} scheduled offsets in {options.schedule}")
+    else:
+        common.progress(f"skew_schedule: no scheduled offsets in {options.schedule}, so every register "
+                        f"is held to the skew limits")
     ports = port_registers(options)
+    interface = common.interface_registers(options.top_netlist, options.partition_liberty, options.top, partitions,
+                                           options.out, options.timeout)
     misses = []
 
-    # Targets and port registers
+    # Targets, port registers and the top registers at the partition pins
     for instance, target, reason in schedule:
         if abs(target) > options.offset_limit_ps:
             misses.append(f"{instance} target {target:+g} ps is outside +-{options.offset_limit_ps:g}")
         local = next((instance[len(name) + 1:] for name in partitions if instance.startswith(name + "/")), None)
         if local is not None and local in ports:
             misses.append(f"{instance} is a partition port register")
+        if instance in interface:
+            misses.append(f"{instance} is a top register at the pins of {'+'.join(sorted(interface[instance]))}")
 
     # Achieved offsets and unlisted registers at each corner
     scheduled = {row[0] for row in schedule}
-    worst_error = 0.0
+    worst_error = {}
     worst_deviation = {}
-    for corner in ("ss", "ff"):
+    facing = None
+    for corner in corners:
         arrivals = common.read_arrivals(os.path.join(options.arrivals_dir, f"arrivals_{corner}.csv"), partitions,
                                        options.newer_than)
         registers = arrivals["registers"]
+        if facing is None:
+            facing = [name for name in interface if name in registers]
+            if not facing:
+                raise CheckError(f"none of the {len(interface)} top registers at the partition pins has a "
+                                 f"{options.clock} arrival")
+            for partition in partitions:
+                count = sum(partition in interface[name] for name in facing)
+                common.progress(f"skew_schedule: {count} top {options.clock} registers at the pins of {partition}")
+            common.progress(f"skew_schedule: {len(facing)} top {options.clock} registers at partition pins, "
+                            f"of {len(interface)} top registers there on any clock")
         middle = {name: (early + late) / 2 for name, (_, early, late) in registers.items()}
         unlisted = [name for name in registers if name not in scheduled]
         mean = sum(middle[name] for name in unlisted) / len(unlisted)
-        if corner == "ss":
-            for instance, target, reason in schedule:
-                if instance not in middle:
+        worst_error[corner] = 0.0
+        for instance, target, reason in schedule:
+            if instance not in middle:
+                if corner == corners[0]:
                     misses.append(f"{instance} is not a {options.clock} register of the design")
-                    continue
-                error = middle[instance] - mean - target
-                common.progress(f"skew_schedule: {instance} target {target:+g} ps, achieved "
-                                f"{middle[instance] - mean:+.1f} ps at ss")
-                worst_error = max(worst_error, abs(error))
-                if abs(error) > options.tolerance_ps:
-                    misses.append(f"{instance} is {error:+.1f} ps from its target")
+                continue
+            error = middle[instance] - mean - target
+            common.progress(f"skew_schedule: {instance} target {target:+g} ps, achieved "
+                            f"{middle[instance] - mean:+.1f} ps at {corner}")
+            worst_error[corner] = max(worst_error[corner], abs(error))
+            if abs(error) > options.tolerance_ps:
+                misses.append(f"{instance} is {error:+.1f} ps from its target at {corner}")
         deviation = (0.0, "")
         for group in set(registers[name][0] for name in unlisted):
             members = [name for name in unlisted if registers[name][0] == group]
@@ -83,19 +104,31 @@ def body(options):
         worst_deviation[corner] = deviation
         common.progress(f"skew_schedule: {corner} largest unlisted deviation {deviation[0]:.1f} ps at {deviation[1]}")
 
-    figure = (f"{len(schedule)} offsets, worst achieved error {worst_error:.1f} ps, largest unlisted deviation "
-              + ", ".join(f"{corner} {value[0]:.1f}" for corner, value in worst_deviation.items()) + " ps")
+    deviations = ", ".join(f"{corner} {value[0]:.1f}" for corner, value in worst_deviation.items())
+    if schedule:
+        errors = ", ".join(f"{corner} {value:.1f}" for corner, value in worst_error.items())
+        figure = f"{len(schedule)} offsets, worst achieved error {errors} ps"
+    else:
+        figure = "no scheduled offsets"
+    figure += f", {len(facing)} top registers at partition pins, largest unlisted deviation {deviations} ps"
     if misses:
         shown = misses[:5] + ([f"{len(misses) - 5} more"] if len(misses) > 5 else [])
         figure += " (misses: " + "; ".join(shown) + ")"
     return not misses, figure
 
 
-arguments = common.parser("Scheduled clock offsets: range, port registers, achieved arrival, unlisted offsets")
+arguments = common.parser("Scheduled clock offsets: range, port and interface registers, achieved arrival, "
+                          "unlisted offsets")
 arguments.add_argument("--schedule", default=os.path.join(common.ROOT, "constraints", "skew_schedule.csv"))
 arguments.add_argument("--arrivals-dir", default=os.path.join(common.ROOT, "build", "checks", "flat_timing"),
-                       help="folder with arrivals_ss.csv and arrivals_ff.csv")
+                       help="folder with arrivals_CORNER.csv of each corner")
+arguments.add_argument("--corners", default="ss,tt,ff", help="corners whose arrivals are read")
 arguments.add_argument("--partition-netlist", default=common.results("rdch_group", "6_final.v"))
+arguments.add_argument("--top", default="rdch_top")
+arguments.add_argument("--top-netlist", default=common.results("rdch_top", "6_final.v"),
+                       help="top netlist in which the registers at the partition pins are found")
+arguments.add_argument("--partition-liberty", default=os.path.join(common.ROOT, "build", "flow", "rdch_group",
+                                                                   "abstract", "rdch_group_ss.lib"))
 arguments.add_argument("--partition-sdc", default=os.path.join(common.ROOT, "constraints", "rdch_group_func.sdc"))
 arguments.add_argument("--partitions", default=",".join(common.PARTITIONS))
 arguments.add_argument("--newer-than", nargs="*", default=[], metavar="FILE",

@@ -14,6 +14,7 @@ help:
 	@echo "make bench         signoff lock, design and bench checks at both levels"
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
 	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
+	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC and skew schedule of each level in build/handoff"
 
 # Reference model and its cases
 cases:
@@ -68,6 +69,7 @@ bench:
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design --out build/signoff/bench_rdch_group -j $(JOBS)
 
 -include flow/flow.mk
+-include scripts/handoff.mk
 
 # Own checks
 -include scripts/own_checks.mk

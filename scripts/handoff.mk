@@ -1,0 +1,44 @@
+# Hand-off views and the skew schedule document
+
+HANDOFF_OUT ?= build/handoff
+HANDOFF_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/base
+HANDOFF_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/eco
+HANDOFF_GROUP_VIEWS ?= build/flow/rdch_group/abstract
+HANDOFF_GROUP_REPORT ?= build/signoff/rdch_group/report.json
+HANDOFF_TOP_REPORT ?= build/signoff/rdch_top/report.json
+HANDOFF_JOBS ?= 2
+HANDOFF_PYTHON = $(or $(PYTHON),python3)
+
+.PHONY: handoff handoff-rdch_group handoff-rdch_top handoff-bad skew-schedule-doc
+
+# Hand off each level from its existing results, without running a flow stage
+handoff: handoff-rdch_group handoff-rdch_top
+
+# Copy the partition's LEF and Liberty from the abstract that the top was built on
+handoff-rdch_group:
+	$(HANDOFF_PYTHON) scripts/handoff.py rdch_group --results $(HANDOFF_GROUP_RESULTS) --views $(HANDOFF_GROUP_VIEWS) \
+	    --report $(HANDOFF_GROUP_REPORT) --read-by $(HANDOFF_TOP_REPORT) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
+
+# The top's timing views read the partition's views as handed off
+handoff-rdch_top: handoff-rdch_group
+	$(HANDOFF_PYTHON) scripts/handoff.py rdch_top --results $(HANDOFF_TOP_RESULTS) \
+	    --macro-liberty '$(HANDOFF_OUT)/rdch_group/rdch_group_{corner}.lib' 'views/sram_128x64_2clk_{corner}.lib' \
+	    '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
+	    --report $(HANDOFF_TOP_REPORT) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
+
+# Show the hand-off failing on a missing and on an empty view
+HANDOFF_BAD_WORK ?= $(HANDOFF_OUT)/bad
+
+handoff-bad:
+	tests/cases/handoff/missing_view.sh $(HANDOFF_BAD_WORK) $(HANDOFF_GROUP_RESULTS)
+
+# Skew schedule document from the flat timing of a named run: make skew-schedule-doc RUN=r09
+SKEW_DOC ?= doc/skew_schedule.rst
+SKEW_DOC_ARRIVALS ?= $(CHECKS_OUT)/flat_timing
+
+skew-schedule-doc:
+	@if [ -z "$(RUN)" ]; then echo "skew-schedule-doc: name the run whose flat timing it reads, as RUN=rNN"; exit 1; fi
+	$(HANDOFF_PYTHON) scripts/skew_schedule_doc.py --run $(RUN) --arrivals-dir $(SKEW_DOC_ARRIVALS) \
+	    --top-netlist $(CHECKS_TOP_NETLIST) --partition-netlist $(CHECKS_GROUP_NETLIST) \
+	    --top-spef $(CHECKS_TOP_SPEF) --partition-spef $(CHECKS_GROUP_SPEF) \
+	    --work $(HANDOFF_OUT)/skew_schedule --out $(SKEW_DOC)

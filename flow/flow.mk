@@ -15,11 +15,11 @@ RTL_FILES_rdch_top = $(RTL_FILES)
 # The platform overwrites DONT_USE_CELLS, so the list goes on make's command
 # line. DFFHQx4 is barred because it has no scan twin.
 # Each level runs on a fixed thread count, so a rebuild repeats the recorded
-# placement and routing exactly. The top's 10 leave room for the partition's
+# placement and routing exactly. The top's 12 leave room for the partition's
 # signoff run beside it.
 FLOW_CORES ?= 8
 FLOW_CORES_rdch_group ?= 8
-FLOW_CORES_rdch_top ?= 10
+FLOW_CORES_rdch_top ?= 12
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_RUN = FLOW_CORES=$(FLOW_CORES_$(1)) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES_$(1))' $(FLOW_DIR)/run_stage.sh $(1)
 
@@ -104,7 +104,7 @@ FLOW_TOP_ECO = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/eco
 
 .PHONY: eco-rdch_top
 eco-rdch_top: final-rdch_top
-	@$(call FLOW_RUN,rdch_top) eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
+	@$(call FLOW_RUN,rdch_top) eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco.tcl RUN_LOG_NAME_STEM=eco \
 	    RDCH_ECO_SPEF=$(FLOW_TOP_BASE)/6_final.spef RDCH_ECO_RESULTS=$(FLOW_TOP_ECO)
 	@$(call FLOW_RUN,rdch_top) eco_final eco "$(FLOW_FINAL_FILES_rdch_top)" \

@@ -1,4 +1,4 @@
-# aclk balance
+# rdch_top clock balance
 
 # Delay aclk to the clk_core registers
 # aclk is timed with clk_core as one synchronous pair, but the tree builder
@@ -9,6 +9,69 @@ set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Clock the four partitions together
+# The macro branch reached the middle partitions' clock pins about 65 ps
+# before the outer ones. Delay buffers at the early pins take up the gap.
+proc pin_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+set partition_pins {u_group0/clk_core u_group1/clk_core u_group2/clk_core u_group3/clk_core}
+set pin_mean 0.0
+foreach pin $partition_pins {
+    set pin_mean [expr {$pin_mean + [pin_arrival $pin] / 4.0}]
+}
+set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arrival $pin}]]
+foreach pin $partition_pins {
+    set delays 0
+    while {$pin_latest - [pin_arrival $pin] > 10.0 && $delays < 6} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+            -buffer_name clkbuf_partition -net_name clk_partition
+        incr delays
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %d delay buffers, %.1f ps before the latest pin at SS" $pin $delays \
+        [expr {$pin_latest - [pin_arrival $pin]}]]
+}
+
+# Delay the register tree by as much
+# The tree builder balanced the top's registers against the partitions' pins
+# as they were. Flat timing reads the partitions' own insertion about 24 ps
+# above their timing views' (r08), so the top's registers stay that much
+# before the partitions' registers, while signoff, which reads the views, sees
+# them at the mean.
+proc register_mean {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock clk_core -clock_pins] {
+        if {[string match u_group* [get_full_name $pin]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival]} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    return [expr {$total / $count}]
+}
+
+set register_start [register_mean]
+set register_target [expr {$register_start + $pin_latest - $pin_mean}]
+set register_root [[ord::get_db_block] findInst clkbuf_regs_0_clk_core]
+if {$register_root eq "NULL"} {
+    error "no register root buffer clkbuf_regs_0_clk_core"
+}
+set delays 0
+while {$register_target - [register_mean] > 10.0 && $delays < 8} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins clkbuf_regs_0_clk_core/A] \
+        -buffer_name clkbuf_registers -net_name clk_registers
+    incr delays
+    estimate_parasitics -placement
+}
+puts [format "clk_core register tree: %d delay buffers, mean %.1f ps at SS, was %.1f, target %.1f" $delays \
+    [register_mean] $register_start $register_target]
 
 set aclk_net [[[ord::get_db_block] findBTerm aclk] getNet]
 set delays 0

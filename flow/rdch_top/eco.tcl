@@ -9,6 +9,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(RDCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
+source $::env(RDCH_ROOT)/flow/rdch_top/partition_hold_cts.tcl
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RDCH_ECO_SPEF)
 }
@@ -29,35 +30,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Clock the velocity estimator's input rank later
-# Its registers take the far partitions' group words across the die through
-# a multiply by five, and missed setup by up to 42 ps after routing, while the
-# carry-save stage behind them has some 180 ps to spare. Two buffers between
-# each of their leaves and their clock pins delay them by about 45 ps. The
-# offsets are listed in constraints/skew_schedule.csv.
-set scheduled [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match u_velocity/skew_five_in* $name] && ![string match u_velocity/freq_five_in* $name]} continue
-    foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
-            dict lappend scheduled [[$iterm getNet] getName] [sta::find_pin [string cat $name / [[$iterm getMTerm] getName]]]
-        }
-    }
-}
-set delayed 0
-dict for {leaf pins} $scheduled {
-    foreach stage {a b} {
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins -buffer_name velocity_skew_$stage \
-            -net_name velocity_skew_$stage
-    }
-    incr delayed [llength $pins]
-}
-puts "ECO: $delayed clock pins of the velocity input rank delayed on [dict size $scheduled] leaves"
-if {$delayed == 0} {
-    error "no register of skew_five_in or freq_five_in found"
-}
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1

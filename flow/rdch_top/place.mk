@@ -9,3 +9,9 @@ export RDCH_SCAN_CHAINS = clk_core {20 21} aclk {22} fmt_clk {23}
 # Supplies of added cells
 export POST_RESIZE_TCL = $(RDCH_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(RDCH_ROOT)/flow/supplies.tcl
+
+# Repair slew and capacitance to 10% inside their limits
+# With no margin, three placement-repair buffers ended 15 ps over the slow
+# corner's 320 ps slew limit after routing.
+export SLEW_MARGIN = 10
+export CAP_MARGIN = 10

@@ -52,4 +52,18 @@ foreach entry $feeds {
 global_connect
 
 source $::env(RDCH_ROOT)/flow/rdch_top/balance_cts.tcl
-source $::env(RDCH_ROOT)/flow/post_cts.tcl
+source $::env(RDCH_ROOT)/flow/rdch_top/sinks_cts.tcl
+
+# Read the constraints again
+# The port budgets count from the registers' mean clock arrival, which exists
+# only once the tree is built, so the SDC is read again before any repair.
+source $::env(RDCH_FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RDCH_ROOT)/flow/rdch_top/partition_hold_cts.tcl
+
+# Repair setup and hold, then legalize
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

@@ -8,6 +8,11 @@ export RDCH_FLOW_SDC = $(RDCH_ROOT)/flow/rdch_top/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
+# Buffer the tree's wires every 60 um
+# Unbuffered, a branch ran 92 um from its buffer to a leaf beside the first
+# partition, and the registers there arrived 50 to 100 ps after the mean.
+export CTS_BUF_DISTANCE = 60
+
 # Repair margins
 # With a setup margin of 5 ps the routed top missed setup by 36 ps from the
 # partitions' outputs into the velocity estimator. A hold margin of 25 ps

@@ -1,0 +1,177 @@
+# rdch_top clock sinks
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Collect the leaf buffers of each register tree
+set leaves [dict create]
+foreach inst [$block getInsts] {
+    if {![regexp {^clkbuf_leaf_[0-9]+_(.+)$} [$inst getName] -> tree]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend leaves $tree [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sink_location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Move far sinks to their nearest leaf
+# The tree builder hung a few registers on a leaf up to 93 um away (r08), and
+# the wire slowed their clock edge to 75 ps at TT against a 60 ps limit.
+set far_limit [expr {40 * $dbu}]
+set moved 0
+dict for {tree entries} $leaves {
+    foreach entry $entries {
+        lassign $entry leaf leaf_x leaf_y
+        set net [[$leaf findITerm Y] getNet]
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal] || [[$sink getMTerm] getSigType] ne "CLOCK"} {
+                continue
+            }
+            lassign [sink_location $sink] x y
+            set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+            if {$distance <= $far_limit} {
+                continue
+            }
+            set best ""
+            set best_distance $distance
+            foreach other $entries {
+                lassign $other other_leaf other_x other_y
+                set other_distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+                if {$other_distance < $best_distance} {
+                    set best $other_leaf
+                    set best_distance $other_distance
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            $sink disconnect
+            $sink connect [[$best findITerm Y] getNet]
+            puts [format "Clock sink %s moved from %s (%.1f um) to %s (%.1f um)" [[$sink getInst] getName] \
+                [$leaf getName] [expr {double($distance) / $dbu}] [$best getName] [expr {double($best_distance) / $dbu}]]
+            incr moved
+        }
+    }
+}
+puts "Far clock sinks moved: $moved"
+estimate_parasitics -placement
+
+# Find the core clock's port registers
+# Port budgets count from the registers' mean arrival, and a port register
+# must sit within 44 ps of it at every corner.
+set skip {scan_en test_mode}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend skip [get_full_name $source]
+    }
+}
+set inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni $skip} {
+        lappend inputs $port
+    }
+}
+set port_registers [dict create]
+foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set port_registers [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+}
+foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    if {![$pin is_top_level_port]} {
+        dict set port_registers [get_full_name [$pin instance]] [sta::sta_to_db_inst [$pin instance]]
+    }
+}
+
+# Bring each one within 20 ps of the mean
+# An early register gets a delay buffer at its pin. A late one moves to a
+# nearby leaf that arrives nearer the mean, or else to a buffer of its own
+# fed from a nearby net higher in the tree.
+set mean [mean_clock_arrival clk_core slow]
+set core_leaves [lmap entry [dict get $leaves clk_core_regs] {[lindex $entry 0] getName}]
+
+proc clock_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc driver_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return "NULL"
+}
+
+dict for {name inst} $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
+    if {[$leaf getName] ni $core_leaves} {
+        continue
+    }
+    set error [expr {[clock_arrival $name/CLK] - $mean}]
+    set before $error
+    lassign [sink_location $clock_pin] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    if {$error < -20.0} {
+        set delays 0
+        while {$error < -20.0 && $delays < 4} {
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location $location \
+                -buffer_name clkbuf_port -net_name clk_port
+            incr delays
+            estimate_parasitics -placement
+            set error [expr {[clock_arrival $name/CLK] - $mean}]
+        }
+    } elseif {$error > 20.0} {
+        set best ""
+        set best_error $error
+        foreach entry [dict get $leaves clk_core_regs] {
+            lassign $entry other other_x other_y
+            if {abs($x - $other_x) + abs($y - $other_y) > 60 * $dbu} {
+                continue
+            }
+            set estimate [expr {[clock_arrival [$other getName]/Y] + 5.0 - $mean}]
+            if {abs($estimate) < abs($best_error) - 5.0} {
+                set best [[$other findITerm Y] getNet]
+                set best_error $estimate
+            }
+        }
+        if {$best ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            estimate_parasitics -placement
+            set error [expr {[clock_arrival $name/CLK] - $mean}]
+            puts [format "Port register %s: %.1f ps from the mean at SS on a nearby leaf, was %.1f" $name $error $before]
+            continue
+        }
+        set net [[$leaf findITerm A] getNet]
+        for {set level 0} {$level < 4 && $net ne "NULL"} {incr level} {
+            set driver [[$net getFirstOutput] getInst]
+            lassign [sink_location [$driver findITerm Y]] driver_x driver_y
+            set near [expr {abs($driver_x - $x) + abs($driver_y - $y) <= 60 * $dbu}]
+            set estimate [expr {[clock_arrival [$driver getName]/Y] + 25.0 - $mean}]
+            if {$near && abs($estimate) < abs($best_error) && $estimate > -20.0} {
+                set best $net
+                set best_error $estimate
+            }
+            set net [driver_input_net $driver]
+        }
+        if {$best ne ""} {
+            $clock_pin disconnect
+            $clock_pin connect $best
+            estimate_parasitics -placement
+            insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location $location \
+                -buffer_name clkbuf_port -net_name clk_port
+            [$clock_pin getNet] setSigType CLOCK
+            estimate_parasitics -placement
+            set error [expr {[clock_arrival $name/CLK] - $mean}]
+        }
+    }
+    puts [format "Port register %s: %.1f ps from the mean at SS, was %.1f" $name $error $before]
+}
+estimate_parasitics -placement

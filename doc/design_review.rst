@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, the change made to the
 plan or the reason for none, and the test or run that covers it. Findings
-DR12 to DR16 come from a second reading of the plan, and DR17 and DR18 from
-the reference model's long run. Bench runs are named by
+DR12 to DR16 come from a second reading of the plan, DR17 and DR18 from
+the reference model's long run, and DR19 from a reading of the routed top. Bench runs are named by
 their plusargs in ``design.json``.
 
 .. list-table::
@@ -170,3 +170,22 @@ their plusargs in ``design.json``.
      - The phase and skew advance once a frame, at the end of slot 5, between
        the phase reads of track 7 and track 0.
      - model self-test, bench run ``workload`` (bit-exact against the model)
+   * - DR19
+     - The top's ECO clocked the velocity estimator's input rank
+       (``skew_five_in``, ``freq_five_in``, 168 registers) about 45 ps late.
+       Those registers take the partitions' words straight from their pins,
+       through a multiply by five, so they are partition interface registers,
+       which may carry no scheduled offset. Flat timing missed hold by 6.3 ps
+       at SS and 6.2 ps at FF from the partitions' ``vel_group_skew``
+       registers, while the top read +3.3 ps from the timing views (r08).
+     - high
+     - The input rank takes the words at the mean arrival with nothing in
+       front of it, and the multiply by five moves into the carry-save stage
+       behind it (85 times the sum as the terms x, 4x, 16x and 64x), so the
+       loop stays at six cycles and the results are unchanged. No offset is
+       scheduled, and the skew schedule check fails an offset on any top
+       register at a partition pin. Registers that take a partition output
+       get 10 ps more hold in the top's repair.
+     - random comparison against the previous estimator (200,000 cycles),
+       signoff bench, model self-test, skew schedule check and its bad case
+       ``skew_schedule_interface_register``, flat timing of r09

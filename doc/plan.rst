@@ -350,6 +350,12 @@ top input register, sum, average and output register, partition input
 register, accumulator. The specification allows 10, so up to four wire
 pipeline stages can be added along the row.
 
+The top input register takes the group words straight from the partition
+pins, at the mean clock arrival. The division by three needs five times the
+sum, and that product is formed in the carry-save stage behind the input
+register as the terms x, 4x, 16x and 64x of 85 times each word, so no carry
+chain sits between a partition pin and its register.
+
 Deskew
 ~~~~~~
 
@@ -597,7 +603,7 @@ clk_core insertion in a partition, from its pin 350 ps   280 ps
 clk_core insertion from the top root            595 ps   about 480 ps
 skew in a partition                             80 ps    40 ps
 skew through the hierarchy                      100 ps   60 ps
-scheduled offsets                               120 ps   +25 ps, velocity input rank
+scheduled offsets                               120 ps   none
 =============================================== ======== ========
 
 The top's tree treats each partition clock pin as a sink with the partition's
@@ -608,17 +614,19 @@ leaf buffer of the nearest register, so that it arrives with that leaf. In r07
 the pins were hung on the leaf itself and slowed its edge to 127 ps. The tree builder
 balances each clock alone, so ``aclk`` is then delayed at its root by buffers
 until its registers' mean arrival is within 15 ps of the ``clk_core``
-registers' at SS. One offset is scheduled. The velocity estimator's input rank
-(``skew_five_in`` and ``freq_five_in``, 168 registers) takes the far
-partitions' group words across the die through a multiply by five, and after
-routing missed setup by up to 42 ps while the carry-save stage behind it has
-about 180 ps to spare. The top's ECO stage therefore puts two buffers between
-each of its leaves and its clock pins, about 45 ps, which moves the rank from
-about 18 ps before the mean to a target of 25 ps after it. The offsets are
-listed in ``constraints/skew_schedule.csv``. The top's registers that talk to partition ``g`` are meant
-to be clocked from the branch that feeds its clock pin. The flow does not do
-that yet, and the port skew at the partitions is whatever the balanced tree
-gives. Hold buffers must stay under 8% of the cell area at each level.
+registers' at SS. After the tree is built, delay buffers bring the four
+partition clock pins within 10 ps of the latest, and the register tree is
+delayed by as much. A register more than 40 um from its leaf moves to the
+nearest leaf, and a port register more than 20 ps from the mean moves to a
+nearby leaf or gets a delay buffer.
+
+No offset is scheduled, and ``constraints/skew_schedule.csv`` holds only its
+header. An earlier build clocked the velocity input rank 45 ps late, which
+put an offset on registers at the partition pins (design review DR19). The
+top's registers that talk to partition ``g`` are meant to be clocked from the
+branch that feeds its clock pin. The flow does not build that branch, and the
+own clock check reports, for each partition, the spread of the top registers
+that face it. Hold buffers must stay under 8% of the cell area at each level.
 
 Scan
 ----

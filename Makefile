@@ -88,21 +88,60 @@ own-checks:
 
 # Whole sign-off of every level, partition first
 # Each signoff run and each own check runs even when an earlier one misses,
-# and the target fails at the end if any did.
+# and the target fails at the end if any did. Independent parts run side by
+# side: the partition's signoff run beside the top's flow, and the scan shift
+# simulations beside the top's signoff run. SIGNOFF_TIMES gets each part's
+# start and end.
 SIGNOFF_STATUS = build/signoff/status
+SIGNOFF_TIMES = build/signoff/times
+SIGNOFF_STAMP = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
+
+# The partition's run shares the machine with the top's 12 flow threads
+SIGNOFF_GROUP_JOBS ?= 4
+
+.PHONY: signoff-group-run signoff-top-run top-flow own-simulations
 
 signoff-group: final-rdch_group
+	$(MAKE) --no-print-directory signoff-group-run
+
+signoff-group-run:
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,start signoff rdch_group)
+	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(SIGNOFF_GROUP_JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end signoff rdch_group)
+
+top-flow:
+	@$(call SIGNOFF_STAMP,start top flow)
+	$(MAKE) --no-print-directory eco-rdch_top
+	@$(call SIGNOFF_STAMP,end top flow)
 
 signoff-top: abstract-rdch_group eco-rdch_top
+	$(MAKE) --no-print-directory signoff-top-run
+
+signoff-top-run:
 	mkdir -p build/signoff
+	@$(call SIGNOFF_STAMP,start signoff rdch_top)
 	$(SIGNOFF) run signoff/rdch_top.toml --out build/signoff/rdch_top -j $(JOBS) || echo "signoff rdch_top" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end signoff rdch_top)
+
+own-simulations:
+	@$(call SIGNOFF_STAMP,start scan shift and four-state simulations)
+	@for target in scan-shift-rdch_group scan-shift-rdch_top xreset; do \
+	    $(MAKE) --no-print-directory $$target OWN_PENDING=signoff/pending || echo "own check $$target" >> $(SIGNOFF_STATUS); \
+	done
+	@$(call SIGNOFF_STAMP,end scan shift and four-state simulations)
 
 signoff:
-	rm -f $(SIGNOFF_STATUS)
-	$(MAKE) signoff-group
-	$(MAKE) signoff-top
-	$(MAKE) own-checks || echo "own checks" >> $(SIGNOFF_STATUS)
+	mkdir -p build/signoff
+	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
+	@$(call SIGNOFF_STAMP,start partition flow)
+	$(MAKE) --no-print-directory abstract-rdch_group
+	@$(call SIGNOFF_STAMP,end partition flow)
+	$(MAKE) --no-print-directory -j 2 signoff-group-run top-flow
+	$(MAKE) --no-print-directory -j 2 signoff-top-run own-simulations
+	@$(call SIGNOFF_STAMP,start own checks)
+	$(MAKE) --no-print-directory checks CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end own checks)
+	@cat $(SIGNOFF_TIMES)
 	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "make signoff: every level passed"

@@ -26,11 +26,12 @@ handoff-rdch_top: handoff-rdch_group
 	    '$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib' \
 	    --report $(HANDOFF_TOP_REPORT) --out $(HANDOFF_OUT) --jobs $(HANDOFF_JOBS)
 
-# Show the hand-off failing on a missing and on an empty view
+# Show the hand-off failing on a missing and on an empty view, and on constraints left unresolved
 HANDOFF_BAD_WORK ?= $(HANDOFF_OUT)/bad
 
 handoff-bad:
 	tests/cases/handoff/missing_view.sh $(HANDOFF_BAD_WORK) $(HANDOFF_GROUP_RESULTS)
+	$(HANDOFF_PYTHON) tests/cases/handoff/unresolved_sdc.py $(HANDOFF_BAD_WORK)/unresolved
 
 # Skew schedule document from the flat timing of a named run: make skew-schedule-doc RUN=r09
 SKEW_DOC ?= doc/skew_schedule.rst

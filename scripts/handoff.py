@@ -5,6 +5,7 @@ import argparse
 import hashlib
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -16,6 +17,13 @@ FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 VIEWS_SCRIPT = os.path.join(ROOT, "scripts", "handoff_views.tcl")
 CORNERS = {"ss": "WC", "tt": "TC", "ff": "BC"}
 RESULTS = ("6_final.gds", "6_final.odb", "6_final.v", "6_final.spef")
+MODES = ("func", "shift")
+MODE_NAMES = {"func": "functional mode", "shift": "scan shift"}
+SIGNOFF_HELPERS = ("at_mean_arrival", "mean_clock_arrival")
+
+# The resolved SDC counts each port from the register nearest its clock's mean
+# arrival at this corner. Signoff picks that register again at every corner.
+RESOLVE_CORNER = "tt"
 
 
 class HandoffError(Exception):
@@ -43,8 +51,7 @@ def check_inputs(options, views):
     """Fail with every missing, empty or stale input at once."""
     level = options.level
     inputs = [(os.path.join(options.results, name), f"{level} result {name}") for name in RESULTS]
-    inputs += [(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), f"{level} {mode} constraints")
-               for mode in ("func", "shift")]
+    inputs += [(committed_sdc(level, mode), f"{level} {mode} constraints") for mode in MODES]
     inputs += [(options.schedule, "skew schedule"), (options.report, f"{level} signoff report")]
     inputs += [(path, "report of a signoff run that reads these views") for path in options.read_by]
     inputs += [(path, f"{corner} macro Liberty") for corner in CORNERS for path in macro_liberty(options, corner)]
@@ -61,6 +68,29 @@ def check_inputs(options, views):
                     faults.append(f"{relative(view)} is older than {relative(os.path.join(options.results, source))}")
     if faults:
         raise HandoffError("; ".join(faults))
+
+
+def committed_sdc(level, mode):
+    return os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc")
+
+
+def unresolved(path, committed):
+    """Why a resolved SDC can't be handed off, or None."""
+    fault = problem(path, "resolved constraints")
+    if fault:
+        return fault
+    text = open(path).read()
+    sourced = re.search(r"(?:^|[;\[])\s*source\s+(\S+)", text, re.MULTILINE)
+    if sourced:
+        return f"{relative(path)} still sources {sourced.group(1)}"
+    for helper in SIGNOFF_HELPERS:
+        if helper in text:
+            return f"{relative(path)} still calls {helper}"
+
+    # A mode resolved before the tree was built counts its ports from the clock pin
+    if "at_mean_arrival" in open(committed).read() and "-reference_pin" not in text:
+        return f"{relative(path)} has no -reference_pin, so it was resolved without the clock tree"
+    return None
 
 
 def macro_liberty(options, corner):
@@ -101,6 +131,15 @@ def views_sdc(options):
         handle.write("\n".join(kept) + "\n")
     progress(f"views SDC {relative(path)}: {removed} set_driving_cell line(s) removed")
     return path
+
+
+def timing_session(options, corner, sdc, **outputs):
+    """Settings of a session with one corner's libraries, the routed parasitics and a mode's constraints."""
+    return dict(HANDOFF_CORNER=corner,
+                HANDOFF_LIBERTY=" ".join(kit_liberty(options, corner) + macro_liberty(options, corner)),
+                HANDOFF_RC=os.path.join(FLOW_HOME, "platforms", "asap7", "setRC.tcl"),
+                HANDOFF_SPEF=os.path.join(options.results, "6_final.spef"),
+                HANDOFF_SDC=sdc, **outputs)
 
 
 def openroad(name, settings, options):
@@ -174,6 +213,9 @@ def write_manifest(options, files):
         f"results     {relative(options.results)}",
         f"signoff     {name}, verdict {verdict}, signoff {version} ({relative(options.report)})",
         "parasitics  6_final.spef serves ss, tt and ff, because the kit's extraction rules hold one RC corner",
+        f"constraints {options.level}_MODE.sdc is as committed and needs the signoff's Tcl helpers. "
+        f"{options.level}_MODE.resolved.sdc holds the same constraints as read at {RESOLVE_CORNER} on the built "
+        "clock tree, in plain numbers and reference pins",
         "",
         f"{'file':<{width}}{'bytes':>12}  {'sha256':<64}  {'read by signoff':<22}view",
     ]
@@ -209,6 +251,7 @@ def main():
     level = options.level
     lef = f"{level}.lef"
     libs = {corner: f"{level}_{corner}.lib" for corner in CORNERS}
+    resolved = {mode: f"{level}_{mode}.resolved.sdc" for mode in MODES}
     start = time.time()
     try:
         check_inputs(options, [lef] + list(libs.values()))
@@ -221,8 +264,7 @@ def main():
 
         # Copy the layout, netlist, parasitics, constraints and schedule
         copies = [(os.path.join(options.results, name), name) for name in ("6_final.gds", "6_final.v", "6_final.spef")]
-        copies += [(os.path.join(ROOT, "constraints", f"{level}_{mode}.sdc"), f"{level}_{mode}.sdc")
-                   for mode in ("func", "shift")]
+        copies += [(committed_sdc(level, mode), f"{level}_{mode}.sdc") for mode in MODES]
         copies.append((options.schedule, "skew_schedule.csv"))
         if options.views:
             copies += [(os.path.join(options.views, name), name) for name in [lef] + list(libs.values())]
@@ -236,14 +278,14 @@ def main():
         if not options.views:
             sdc = views_sdc(options)
             for corner, lib in libs.items():
-                sessions.append((f"liberty_{corner}", {
-                    "HANDOFF_CORNER": corner,
-                    "HANDOFF_LIBERTY": " ".join(kit_liberty(options, corner) + macro_liberty(options, corner)),
-                    "HANDOFF_RC": os.path.join(FLOW_HOME, "platforms", "asap7", "setRC.tcl"),
-                    "HANDOFF_SPEF": os.path.join(options.results, "6_final.spef"),
-                    "HANDOFF_SDC": sdc,
-                    "HANDOFF_LIB": os.path.join(options.out, lib),
-                }))
+                sessions.append((f"liberty_{corner}", timing_session(
+                    options, corner, sdc, HANDOFF_LIB=os.path.join(options.out, lib))))
+
+        # Resolve each mode's constraints on the routed tree
+        for mode in MODES:
+            sessions.append((f"resolve_{mode}", timing_session(
+                options, RESOLVE_CORNER, committed_sdc(level, mode),
+                HANDOFF_RESOLVED_SDC=os.path.join(options.out, resolved[mode]))))
         with ThreadPoolExecutor(max_workers=options.jobs) as pool:
             for outcome in [pool.submit(openroad, name, settings, options) for name, settings in sessions]:
                 outcome.result()
@@ -252,10 +294,15 @@ def main():
         files = [("6_final.gds", "layout"), (lef, "abstract")]
         files += [(lib, f"timing view, {corner}") for corner, lib in libs.items()]
         files += [("6_final.v", "netlist for timing"), ("6_final_lvs.v", "netlist for LVS, with supplies and physical cells"),
-                  ("6_final.spef", "parasitics, every corner"),
-                  (f"{level}_func.sdc", "constraints, functional mode"), (f"{level}_shift.sdc", "constraints, scan shift"),
-                  ("skew_schedule.csv", "skew schedule")]
-        faults = [fault for fault in (problem(os.path.join(options.out, name), "view") for name, _ in files) if fault]
+                  ("6_final.spef", "parasitics, every corner")]
+        for mode in MODES:
+            files += [(f"{level}_{mode}.sdc", f"constraints, {MODE_NAMES[mode]}, as committed"),
+                      (resolved[mode], f"constraints, {MODE_NAMES[mode]}, resolved at {RESOLVE_CORNER}")]
+        files.append(("skew_schedule.csv", "skew schedule"))
+        faults = [fault for fault in (problem(os.path.join(options.out, name), "view")
+                                      for name, _ in files if name not in resolved.values()) if fault]
+        faults += [fault for fault in (unresolved(os.path.join(options.out, resolved[mode]), committed_sdc(level, mode))
+                                       for mode in MODES) if fault]
         for corner, lib in libs.items():
             path = os.path.join(options.out, lib)
             if os.path.isfile(path) and not open(path).readline().startswith(f"library ({level}_{corner})"):
@@ -268,8 +315,9 @@ def main():
         progress(f"FAIL {level}: {fault}")
         return 1
 
+    width = max(len(row[0]) for row in rows) + 2
     for file_name, size, _, _, _ in rows:
-        progress(f"  {file_name:<22}{size:>12} bytes")
+        progress(f"  {file_name:<{width}}{size:>12} bytes")
     progress(f"PASS {level}: {len(rows)} views and {relative(os.path.join(options.out, 'MANIFEST.txt'))} "
              f"in {time.time() - start:.0f} s")
     return 0

@@ -6,10 +6,9 @@ if {$design ne $::env(HANDOFF_DESIGN)} {
     error "$::env(HANDOFF_DB) holds $design, not $::env(HANDOFF_DESIGN)"
 }
 
-# Write one corner's timing view
+# Time one corner with a mode's constraints
 # Only this corner's libraries are loaded, because with several corners in one
-# session every view takes the slow clock-to-output. The SDC comes without
-# set_driving_cell, which write_timing_model would count into every arc.
+# session every view takes the slow clock-to-output.
 if {[info exists ::env(HANDOFF_CORNER)]} {
     set corner $::env(HANDOFF_CORNER)
     foreach library $::env(HANDOFF_LIBERTY) {
@@ -20,6 +19,17 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_spef $::env(HANDOFF_SPEF)
     set ::clock_tree_built 1
     read_sdc $::env(HANDOFF_SDC)
+
+    # Write the constraints as read, with every port delay resolved to its reference pin
+    if {[info exists ::env(HANDOFF_RESOLVED_SDC)]} {
+        write_sdc -no_timestamp $::env(HANDOFF_RESOLVED_SDC)
+        puts "Wrote $::env(HANDOFF_RESOLVED_SDC)"
+        exit 0
+    }
+
+    # Write the timing view
+    # The SDC comes without set_driving_cell, which write_timing_model would
+    # count into every arc.
     set_propagated_clock [all_clocks]
     set_clock_latency -source 0 [all_clocks]
 

@@ -53,7 +53,12 @@ latency. A tree builder that reads a macro's insertion from its timing view,
 as the top's own tree does for the partitions, balances your tree to the
 block's registers rather than to its clock pin. The constraints in the views'
 sessions have no ``set_driving_cell``, which would otherwise be counted into
-every arc.
+every arc. Because the committed SDC files call Tcl helpers of the project's
+signoff tool, the hand-off also holds ``LEVEL_func.resolved.sdc`` and
+``LEVEL_shift.resolved.sdc``, which give the same constraints as read at TT on
+the routed tree, with every port delay as a number and, where the level has
+registers on the port's clock, a ``-reference_pin`` at the register nearest
+their mean arrival.
 
 Use the ``rdch_top`` set to place and time the block. The ``rdch_group`` set is
 there for flat analysis, since the top's netlist and SPEF hold each partition

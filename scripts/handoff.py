@@ -22,7 +22,8 @@ MODE_NAMES = {"func": "functional mode", "shift": "scan shift"}
 SIGNOFF_HELPERS = ("at_mean_arrival", "mean_clock_arrival")
 
 # The resolved SDC counts each port from the register nearest its clock's mean
-# arrival at this corner. Signoff picks that register again at every corner.
+# arrival at this corner. Signoff picks that register again at each corner, so
+# at SS and FF a port can be a few ps off from signoff's own budget.
 RESOLVE_CORNER = "tt"
 
 

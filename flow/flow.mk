@@ -83,46 +83,60 @@ endef
 # Generated vias are named after their rule and cut array only. The partition's
 # VIA45_1_2_58_58 has a 0.504 um M5 pad and the top's a 0.12 um one, and the
 # merge joined both into one cell, which shorted the top's supplies.
+# The top takes the partition's ECO result; FLOW_GROUP_VARIANT=base takes its
+# routed result as it was before the partition had an ECO stage.
+FLOW_GROUP_VARIANT ?= eco
 FLOW_GROUP_GDS = $(FLOW_BUILD)/rdch_top/partition_gds/rdch_group.gds
 FLOW_FINAL_FILES_rdch_top = $(FLOW_GROUP_GDS) $(RDCH_ROOT)/scripts/rename_gds_cells.py
 FLOW_FINAL_ARGS_rdch_top = ADDITIONAL_GDS=$(FLOW_GROUP_GDS)
 
-$(FLOW_GROUP_GDS): $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.gds $(RDCH_ROOT)/scripts/rename_gds_cells.py
+$(FLOW_GROUP_GDS): $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/$(FLOW_GROUP_VARIANT)/6_final.gds $(RDCH_ROOT)/scripts/rename_gds_cells.py
 	mkdir -p $(dir $@)
 	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $< $@ --prefix rdch_group_
 
 $(eval $(call FLOW_LEVEL,rdch_group,,))
 $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch_group.lef $(FLOW_GROUP_ABSTRACT)/rdch_group_ss.lib $(FLOW_GROUP_ABSTRACT)/rdch_group_ff.lib,abstract-rdch_group))
 
-# ECO on the top's routed database
-# Setup, hold, slew and capacitance are repaired on the extracted parasitics,
+# ECO on a level's routed database
+# Slew, capacitance, setup and hold are repaired on the extracted parasitics,
 # only new and resized cells move, and their nets are routed again. The result
 # is the filled database of the variant eco, whose final report and GDS are
-# written as in the base flow.
-FLOW_TOP_BASE = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/base
-FLOW_TOP_ECO = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top/eco
+# written as in the base flow. The partition's ECO mends the few hold misses
+# that detailed routing leaves (0.8 ps at an input port in a clean rebuild).
+FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
+FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
+FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10
 
-.PHONY: eco-rdch_top
-eco-rdch_top: final-rdch_top
-	@$(call FLOW_RUN,rdch_top) eco final "$(FLOW_DIR)/rdch_top/eco.tcl $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(FLOW_DIR)/rdch_top/route.mk $(FLOW_DIR)/rdch_top/flow.sdc" \
-	    run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco.tcl RUN_LOG_NAME_STEM=eco \
-	    RDCH_ECO_SPEF=$(FLOW_TOP_BASE)/6_final.spef RDCH_ECO_RESULTS=$(FLOW_TOP_ECO)
-	@$(call FLOW_RUN,rdch_top) eco_final eco "$(FLOW_FINAL_FILES_rdch_top)" \
-	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_rdch_top)
+define FLOW_ECO
+.PHONY: eco-$(1)
+eco-$(1): final-$(1)
+	@$(call FLOW_RUN,$(1)) eco final "$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/$(1)/flow.sdc $(FLOW_ECO_FILES_$(1))" \
+	    run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO_ARGS_$(1)) \
+	    RDCH_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
+	    RDCH_ECO_RESULTS=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
+	@$(call FLOW_RUN,$(1)) eco_final eco "$(FLOW_FINAL_FILES_$(1))" \
+	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))
+endef
+
+$(eval $(call FLOW_ECO,rdch_group))
+$(eval $(call FLOW_ECO,rdch_top))
 
 # Partition abstract for the top
-# It is written from the routed partition. CI writes it from the placed one
-# (GROUP_ABSTRACT_FROM=place), so every top figure that rests on that one is
-# an estimate.
+# It is written from the partition's ECO result. CI writes it from the placed
+# partition (GROUP_ABSTRACT_FROM=place), so every top figure that rests on that
+# one is an estimate.
 GROUP_ABSTRACT_FROM ?= final
-GROUP_ABSTRACT_DB = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),3_place.odb,6_final.odb)
-GROUP_ABSTRACT_SPEF = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),,$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.spef)
+GROUP_ABSTRACT_TARGET = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),place-rdch_group,$(if $(filter eco,$(FLOW_GROUP_VARIANT)),eco-rdch_group,final-rdch_group))
+GROUP_ABSTRACT_STAGE = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),place,$(if $(filter eco,$(FLOW_GROUP_VARIANT)),eco_final,final))
+GROUP_ABSTRACT_RESULTS = $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/$(if $(filter place,$(GROUP_ABSTRACT_FROM)),base,$(FLOW_GROUP_VARIANT))
+GROUP_ABSTRACT_DB = $(GROUP_ABSTRACT_RESULTS)/$(if $(filter place,$(GROUP_ABSTRACT_FROM)),3_place.odb,6_final.odb)
+GROUP_ABSTRACT_SPEF = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),,$(GROUP_ABSTRACT_RESULTS)/6_final.spef)
 
 .PHONY: abstract-rdch_group
-abstract-rdch_group: $(GROUP_ABSTRACT_FROM)-rdch_group
-	@$(call FLOW_RUN,rdch_group) abstract $(GROUP_ABSTRACT_FROM) "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
+abstract-rdch_group: $(GROUP_ABSTRACT_TARGET)
+	@$(call FLOW_RUN,rdch_group) abstract $(GROUP_ABSTRACT_STAGE) "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
-	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/$(GROUP_ABSTRACT_DB) \
+	    RDCH_ABSTRACT_DB=$(GROUP_ABSTRACT_DB) \
 	    RDCH_ABSTRACT_SPEF=$(GROUP_ABSTRACT_SPEF) RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
 
 # Run a script in a level's ORFS environment

@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 # Inputs: each level's final results and signoff reports
-CHECKS_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/base
+CHECKS_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/eco
 CHECKS_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/eco
 CHECKS_TOP ?= rdch_top
 CHECKS_PARTITIONS ?= u_group0,u_group1,u_group2,u_group3

@@ -1,7 +1,7 @@
 # Hand-off views and the skew schedule document
 
 HANDOFF_OUT ?= build/handoff
-HANDOFF_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/base
+HANDOFF_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/eco
 HANDOFF_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/eco
 HANDOFF_GROUP_VIEWS ?= build/flow/rdch_group/abstract
 HANDOFF_GROUP_REPORT ?= build/signoff/rdch_group/report.json

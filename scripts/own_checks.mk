@@ -2,7 +2,9 @@
 
 OWN_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 OWN_PYTHON ?= $(or $(PYTHON),python3)
-OWN_FINAL = $(OWN_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(if $(filter rdch_top,$(1)),eco,base)/6_final.v
+OWN_FINAL = $(OWN_ROOT)/build/flow/$(1)/results/asap7/$(1)/$(OWN_VARIANT_$(1))/6_final.v
+OWN_VARIANT_rdch_group ?= eco
+OWN_VARIANT_rdch_top ?= eco
 SCAN_WORK ?= $(OWN_ROOT)/build/scan_shift
 XRESET_WORK ?= $(OWN_ROOT)/build/xreset
 

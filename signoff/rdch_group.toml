@@ -2,10 +2,15 @@
 include = "signoff/rdch_group.limits.toml"
 design = "designs/rdch_group.json"
 
+# The routed database after the partition's ECO stage; -D variant=base reads
+# the routed database as it was before that stage existed
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/rdch_group/results/asap7/rdch_group/base/1_2_yosys.v"
-odb = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.odb"
-gds = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds"
+odb = "build/flow/rdch_group/results/asap7/rdch_group/$variant/6_final.odb"
+gds = "build/flow/rdch_group/results/asap7/rdch_group/$variant/6_final.gds"
 
 # Modes
 [[mode]]

@@ -6,6 +6,11 @@ patience = 4
 # aclk comes from the clk_core source at half its rate with rising edges aligned
 related_clocks = [["aclk", "clk_core"]]
 
+# The partition's layout after its ECO stage; -D group_variant=base reads its
+# routed layout as it was before that stage existed
+[vars]
+group_variant = "eco"
+
 [files]
 synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_2_yosys.v"
 # The layout is the ECO stage's, made from the routed database
@@ -68,7 +73,7 @@ model = ["views/sram_128x64_2clk.v"]
 [[macro]]
 name = "rdch_group"
 lef = "build/flow/rdch_group/abstract/rdch_group.lef"
-gds = "build/flow/rdch_group/results/asap7/rdch_group/base/6_final.gds"
+gds = "build/flow/rdch_group/results/asap7/rdch_group/$group_variant/6_final.gds"
 lib = { slow = "build/flow/rdch_group/abstract/rdch_group_ss.lib", typical = "build/flow/rdch_group/abstract/rdch_group_tt.lib", fast = "build/flow/rdch_group/abstract/rdch_group_ff.lib" }
 
 # AXI4-Lite port

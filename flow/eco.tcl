@@ -1,4 +1,4 @@
-# rdch_top ECO on the routed database
+# ECO on the routed database
 
 # Load the filled database with the flow's constraints
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -9,7 +9,9 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 source $::env(RDCH_FLOW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(RDCH_ROOT)/flow/rdch_top/partition_hold_cts.tcl
+if {[env_var_exists_and_non_empty RDCH_ECO_HOLD_TCL]} {
+    source $::env(RDCH_ECO_HOLD_TCL)
+}
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RDCH_ECO_SPEF)
 }

@@ -101,7 +101,7 @@ SIGNOFF_GROUP_JOBS ?= 4
 
 .PHONY: signoff-group-run signoff-top-run top-flow own-simulations
 
-signoff-group: final-rdch_group
+signoff-group: eco-rdch_group
 	$(MAKE) --no-print-directory signoff-group-run
 
 signoff-group-run:

@@ -25,28 +25,46 @@ model-test:
 	$(PYTHON) model/long_run.py --short
 
 # CI set, each part in its own output folder
+# make ci runs the parts side by side. The stage runner must not run two stages
+# of one level at once, so the top's early check waits for ci-place before it
+# places the partition and writes its abstract.
 GROUP_BASE = build/flow/rdch_group/results/asap7/rdch_group/base
 TOP_BASE = build/flow/rdch_top/results/asap7/rdch_top/base
 
-.PHONY: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+# Cores of each part
+# Together the parts stay within 15 cores. The flow runs one tool at a time,
+# and only global placement is threaded, so most cores go to the top's mutants.
+CI_PARTS = 8
+CI_CORES_FUNCTION_TOP = 9
+CI_CORES_FUNCTION_GROUP = 3
+CI_CORES_EARLY_GROUP = 4
+CI_CORES_EARLY_TOP = 6
 
-ci: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+.PHONY: ci-parts ci-model ci-function ci-function-top ci-function-group ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_PARTS) --output-sync=line ci-parts
 	@echo "ci: every part passed"
+
+ci-parts: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci-model:
 	$(PYTHON) model/test_model.py
 
-ci-function:
-	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rdch_top -j $(JOBS)
-	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(JOBS)
+ci-function: ci-function-top ci-function-group
+
+ci-function-top:
+	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function_rdch_top -j $(CI_CORES_FUNCTION_TOP)
+
+ci-function-group:
+	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(CI_CORES_FUNCTION_GROUP)
 
 ci-early-group: ci-place
-	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(JOBS)
+	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(CI_CORES_EARLY_GROUP)
 
-ci-early-top:
-	$(MAKE) abstract-rdch_group GROUP_ABSTRACT_FROM=place
+ci-early-top: ci-place
 	$(MAKE) synth-rdch_top GROUP_ABSTRACT_FROM=place
-	$(SIGNOFF) run signoff/rdch_top.toml --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/ci_early_rdch_top -j $(JOBS)
+	$(SIGNOFF) run signoff/rdch_top.toml --early $(TOP_BASE)/1_2_yosys.v --out build/signoff/ci_early_rdch_top -j $(CI_CORES_EARLY_TOP)
 
 # The floorplan check must fail on a partition with one sample pin moved south
 ci-floorplan-fault: ci-place

@@ -58,9 +58,45 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute every net on a changed cell
-set rerouted 0
+# Reroute every net on a changed cell or beside one
+# The router stopped with DRT-1231 on an untouched pin beside a new hold
+# buffer, since the old wires left it no access point. The nets of every cell
+# within 3 um of a changed one are routed again too.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {3 * $dbu}]
+set bucket [expr {10 * $dbu}]
+set grid [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    for {set gx [expr {[$box xMin] / $bucket}]} {$gx <= [$box xMax] / $bucket} {incr gx} {
+        for {set gy [expr {[$box yMin] / $bucket}]} {$gy <= [$box yMax] / $bucket} {incr gy} {
+            dict lappend grid "$gx,$gy" $inst
+        }
+    }
+}
+set touched [dict create]
 foreach inst $changed {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+        for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+            if {![dict exists $grid "$gx,$gy"]} {
+                continue
+            }
+            foreach other [dict get $grid "$gx,$gy"] {
+                set other_box [$other getBBox]
+                if {[$other_box xMax] >= $x0 && [$other_box xMin] <= $x1 && [$other_box yMax] >= $y0 && [$other_box yMin] <= $y1} {
+                    dict set touched [$other getName] $other
+                }
+            }
+        }
+    }
+}
+set rerouted 0
+dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net isSpecial]} continue
@@ -71,9 +107,21 @@ foreach inst $changed {
         }
     }
 }
-puts "ECO: wires of $rerouted nets removed"
+puts "ECO: wires of $rerouted nets removed on [dict size $touched] cells"
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Route, and once more from the guides alone if a pin has no access point
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO: detailed routing stopped ($message); every signal wire is removed and routed again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)

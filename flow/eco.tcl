@@ -52,6 +52,20 @@ foreach inst [$block getInsts] {
     }
 }
 puts "ECO: [llength $changed] new or resized cells"
+
+# Keep a site free on each side of every new cell
+# A hold buffer legalized against an untouched flop left the flop's scan pin
+# without an access point, and the router stopped with DRT-1231.
+set added {}
+foreach inst $changed {
+    if {![dict exists $masters [$inst getName]]} {
+        lappend added {*}[get_cells -quiet [$inst getName]]
+    }
+}
+puts "ECO: [llength $added] new cells padded by a site on each side"
+if {[llength $added]} {
+    set_placement_padding -instances $added -left 1 -right 1
+}
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED

@@ -6,16 +6,17 @@ patience = 4
 # aclk comes from the clk_core source at half its rate with rising edges aligned
 related_clocks = [["aclk", "clk_core"]]
 
-# The partition's layout after its ECO stage; -D group_variant=base reads its
-# routed layout as it was before that stage existed
+# The layouts after each level's ECO stage; -D variant=base and
+# -D group_variant=base read the routed layouts from before it
 [vars]
+variant = "eco"
 group_variant = "eco"
 
 [files]
 synth = "build/flow/rdch_top/results/asap7/rdch_top/base/1_2_yosys.v"
 # The layout is the ECO stage's, made from the routed database
-odb = "build/flow/rdch_top/results/asap7/rdch_top/eco/6_final.odb"
-gds = "build/flow/rdch_top/results/asap7/rdch_top/eco/6_final.gds"
+odb = "build/flow/rdch_top/results/asap7/rdch_top/$variant/6_final.odb"
+gds = "build/flow/rdch_top/results/asap7/rdch_top/$variant/6_final.gds"
 
 # Modes
 [[mode]]

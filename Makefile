@@ -12,6 +12,7 @@ help:
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-test    reference model self-test and long run"
 	@echo "make bench         signoff lock, design and bench checks at both levels"
+	@echo "make mutant-proofs equivalence proofs of the mutants that no bench run can catch"
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
 	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC and skew schedule of each level in build/handoff"
@@ -40,13 +41,13 @@ CI_CORES_FUNCTION_GROUP = 3
 CI_CORES_EARLY_GROUP = 4
 CI_CORES_EARLY_TOP = 6
 
-.PHONY: ci-parts ci-model ci-function ci-function-top ci-function-group ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+.PHONY: ci-parts ci-model ci-function ci-function-top ci-function-group ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_PARTS) --output-sync=line ci-parts
 	@echo "ci: every part passed"
 
-ci-parts: ci-model ci-function ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+ci-parts: ci-model ci-function ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -58,6 +59,9 @@ ci-function-top:
 
 ci-function-group:
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(CI_CORES_FUNCTION_GROUP)
+
+# One core: Yosys and ABC, about four minutes
+ci-mutant-proofs: mutant-proofs
 
 ci-early-group: ci-place
 	$(SIGNOFF) run signoff/rdch_group.toml --early $(GROUP_BASE)/3_3_place_gp.odb --out build/signoff/ci_early_rdch_group -j $(CI_CORES_EARLY_GROUP)
@@ -85,6 +89,13 @@ ci-xreset:
 bench:
 	$(SIGNOFF) run signoff/rdch_top.toml --only lock,design,bench --out build/signoff/bench_rdch_top -j $(JOBS)
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design --out build/signoff/bench_rdch_group -j $(JOBS)
+
+# The mutants of signoff's draws that no bench run can catch, each proved to
+# change no output (tests/mutant_proofs/prove.py says how), each proof beside
+# a control that must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	$(PYTHON) tests/mutant_proofs/prove.py --out build/mutant_proofs
 
 -include flow/flow.mk
 -include scripts/handoff.mk

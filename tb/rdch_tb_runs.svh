@@ -16,6 +16,12 @@
 
   // Common steps
 
+  // Hold clk_core low for whole periods after its next falling edge
+  task automatic stop_core_clock(input int cycles);
+    core_pause_cycles = cycles;
+    @(core_paused);
+  endtask
+
   task automatic wait_rows(input int seg, input int count, input real limit_ns, input string what);
     realtime start;
     start = $realtime;
@@ -652,6 +658,9 @@
     logic [31:0] status;
     realtime start;
     int group;
+    int index_asserted;
+    int edges_in_reset;
+    int expected_lost;
     if (!$value$plusargs("groups=%s", order)) begin
       order = "01";
     end
@@ -682,6 +691,7 @@
       @(negedge adc_clk[group]);
       #1.0;
       adc_rst_n[group] = 1'b0;
+      index_asserted = adc_index[group];
       if (lengths[step] > 100.0) begin
         #150.0;
         reg_read(REG_GROUP_STATUS, status);
@@ -699,6 +709,7 @@
 
       // the next converter word simply follows on the first edge after the release
       adc_rst_n[group] = 1'b1;
+      edges_in_reset = adc_index[group] - index_asserted;
 
       // A short reset reaches GROUP_STATUS only after the converter-side synchronizer
       // and the exchange, so the status is first given time to show it.
@@ -733,6 +744,20 @@
         end
       end
       note($sformatf("LOST_WORDS_%0d went from %0d to %0d", group, lost_before[group], lost_after[group]));
+
+      // The converter side is in reset on 2 + E edges from the third edge after
+      // assertion, where E rising edges fall inside the pulse. Its request rises
+      // on the first of them, the core side answers within a converter cycle, and
+      // the answer passes the two-flop synchronizer, so the request sees it from
+      // the third edge after it rose. The request clears on the first edge that is
+      // out of reset and sees the answer, which the synchronizer keeps seen for two
+      // edges more. Each edge out of reset up to then loses its word: 4 with no
+      // edge inside the pulse (out of reset from edge 5, request clear on edge 6,
+      // answer seen through edge 8), and 3 otherwise.
+      expected_lost = (edges_in_reset == 0) ? 4 : 3;
+      check(lost_after[group] - lost_before[group] == expected_lost,
+            $sformatf("converter %0d lost %0d words in the exchange after a %0.1f ns reset with %0d edges inside, expected %0d",
+                      group, lost_after[group] - lost_before[group], lengths[step], edges_in_reset, expected_lost));
     end
     expect_no_restart();
 
@@ -824,7 +849,24 @@
     phase("traffic after the stall");
     wait_rows(0, seg_rows[0] + 300, 20000.0, "after the stall");
     expect_no_restart();
-    rows_minimum = 400;
+
+    // Each partition takes 140.6 M frames/s against at most 135 M words/s, so a
+    // clk_core stop of three converter words leaves each sample FIFO a backlog
+    // of about three words, which then drains over about a hundred frames run
+    // back to back. The result depends only on the sequence of words, so no word
+    // may be lost and every lane must stay on its stream.
+    phase("stop clk_core for 25 cycles, three converter words");
+    read_lost_words(lost_before);
+    stop_core_clock(25);
+    wait_rows(0, seg_rows[0] + 200, 20000.0, "after clk_core stopped");
+    read_lost_words(lost_after);
+    for (int n = 0; n < 4; n++) begin
+      check(lost_after[n] == lost_before[n],
+            $sformatf("converter %0d lost %0d words while its FIFO drained the backlog of a clk_core stop",
+                      n, lost_after[n] - lost_before[n]));
+    end
+    expect_no_restart();
+    rows_minimum = 600;
   endtask
 
   // tracks: disable, enable and re-offset tracks in mid-traffic
@@ -1459,7 +1501,19 @@
     rows_minimum = 60;
   endtask
 
-  // registers: reset values, strobes, unmapped addresses and W1C
+  // registers: reset values, strobes, unmapped addresses and W1C, then turnarounds
+  // at every frame phase
+
+  localparam int SWEEP_TURNS = 25;
+
+  // A coefficient for every direction, track and tap, each one different
+  function automatic logic [15:0] sweep_coef(input int dir, input int track, input int tap);
+    return 16'((dir << 15) | (track << 8) | (tap << 4) | (dir == 0 ? 5 : 10));
+  endfunction
+
+  function automatic logic [31:0] sweep_half(input int dir, input int track, input int tap_group, input int half);
+    return {sweep_coef(dir, track, 4 * tap_group + 2 * half + 1), sweep_coef(dir, track, 4 * tap_group + 2 * half)};
+  endfunction
 
   task automatic strobe_test(input logic [11:0] addr, input logic [31:0] mask, input logic [31:0] reset_value,
                              input string name);
@@ -1602,4 +1656,47 @@
                32'h06060606);
     reg_write(REG_GROUP_STATUS, 32'h04040404, 4'hF);
     reg_expect(REG_GROUP_STATUS, 32'h00000000, "GROUP_STATUS after clearing every group", 32'h06060606);
+
+    // With LMS and gain control off, a turnaround saves exactly the set that the one
+    // before loaded, so the window must keep both sets, whatever the timing. A
+    // partition serves a request in the frame cycle of its track, so the first
+    // request of a save or a load may meet that cycle at once or wait for it.
+    // Converter and core phases repeat every 25 core cycles (three words), and the
+    // starts below step through them in aclk steps of two core cycles, so the
+    // first requests meet every frame cycle.
+    phase("write a distinct coefficient for every direction, track and tap");
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int track = 0; track < 32; track++) begin
+        for (int tap_group = 0; tap_group < TAPS / 4; tap_group++) begin
+          for (int half = 0; half < 2; half++) begin
+            reg_write(coef_addr(dir, track, tap_group, half), sweep_half(dir, track, tap_group, half));
+          end
+        end
+      end
+    end
+
+    phase($sformatf("load-only turnaround, then %0d turnarounds started one aclk cycle apart", SWEEP_TURNS));
+    reg_write(REG_TURN, 32'h3);
+    wait_turn_done("the load-only turnaround with the converters running");
+    reg_expect(REG_TURN, 32'h0, "TURN after the load-only turnaround with the converters running", 32'hF1);
+    for (int turn = 0; turn < SWEEP_TURNS; turn++) begin
+      @(posedge adc_clk[0]);
+      repeat (turn) @(aclk_setup);
+      reg_write(REG_TURN, 32'h1);
+      wait_turn_done($sformatf("turnaround %0d of the sweep", turn));
+      reg_expect(REG_TURN, 32'h0, $sformatf("TURN after turnaround %0d of the sweep", turn), 32'hF1);
+    end
+
+    phase("read back both sets");
+    for (int dir = 0; dir < 2; dir++) begin
+      for (int track = 0; track < 32; track++) begin
+        for (int tap_group = 0; tap_group < TAPS / 4; tap_group++) begin
+          for (int half = 0; half < 2; half++) begin
+            reg_expect(coef_addr(dir, track, tap_group, half), sweep_half(dir, track, tap_group, half),
+                       $sformatf("direction %0d, track %0d, taps %0d and %0d after the sweep", dir, track,
+                                 4 * tap_group + 2 * half, 4 * tap_group + 2 * half + 1));
+          end
+        end
+      end
+    end
   endtask

@@ -161,8 +161,14 @@ module rdch_top_tb;
   // where the AXI master drives and samples, half a core cycle away from any edge.
   event aclk_setup;
 
+  // core_pause_cycles, when set, holds clk_core (and so aclk) low for that many
+  // whole periods after its next falling edge, as a clock stopped upstream would.
+  int core_pause_cycles;
+  event core_paused;
+
   initial begin : core_clock
     longint edge_index;
+    real delay;
     if (!$value$plusargs("period_ns=%f", core_period)) begin
       core_period = 0.8889;
       $display("no +period_ns given, clk_core runs at %0.4f ns", core_period);
@@ -170,10 +176,12 @@ module rdch_top_tb;
     clk_core = 1'b0;
     aclk = 1'b0;
     core_cycles = 0;
+    core_pause_cycles = 0;
     edge_index = 0;
+    delay = 0.0;
     forever begin
       edge_index++;
-      #(edge_index * core_period / 2.0 - $realtime);
+      #(delay + edge_index * core_period / 2.0 - $realtime);
       if (edge_index % 2 == 1) begin
         clk_core = 1'b1;
         aclk = ~aclk;
@@ -182,6 +190,11 @@ module rdch_top_tb;
         clk_core = 1'b0;
         if (!aclk) begin
           -> aclk_setup;
+        end
+        if (core_pause_cycles > 0) begin
+          delay += core_pause_cycles * core_period;
+          core_pause_cycles = 0;
+          -> core_paused;
         end
       end
     end

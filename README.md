@@ -70,7 +70,8 @@ partition through placement only.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
+| `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the mutant proofs, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
+| `make mutant-proofs` | equivalence proofs, each beside a control that must fail, of the mutants of `signoff`'s draws that no bench run can catch: top 13, 91 and 95, and partition 29 (`tests/mutant_proofs/prove.py`) |
 | `make signoff` | every level from RTL to GDS, a whole `signoff` run of the partition and then of the top, and the own checks; it takes hours and fails at the end if anything missed |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
 | `make eco-rdch_top` | the top's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, new and resized cells legalized and their nets rerouted, then the final report and GDS of the variant `eco`, which `signoff` and the own checks read |

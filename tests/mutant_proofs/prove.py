@@ -247,14 +247,6 @@ INTERP_AS_READ = """
 """
 
 
-def interp_wrapper(sample):
-    ports = [port for port in INTERP_PORTS if port[2] not in ("z_on_s4", "z_half_s4")]
-    extra = [("input", "[7:0]", "other_sample"), ("output", "[12:0]", "z_on_read"),
-             ("output", "[12:0]", "z_half_read")]
-    return (header("{NAME}", ports, extra) + "    wire [12:0] z_on_s4;\n    wire [12:0] z_half_s4;\n"
-            + INTERP_AS_READ + instance("{MODULE}", INTERP_PORTS, {"sample": sample}) + "endmodule\n")
-
-
 def equalizer_wrapper(connect, body=""):
     return (header("{NAME}", EQUALIZER_PORTS) + body
             + instance("{MODULE}", EQUALIZER_PORTS, connect, "#(.EQ_TAPS(8))") + "endmodule\n")

@@ -8,9 +8,10 @@ document. The die is 586.87 by 151.2 um in ASAP7, with signals routed to M7 and
 power on M8 and M9.
 
 The block is not signed off yet (see Open items). The figures below come from
-the signed-off partition of run r06 and the top of run r08, which was built on
-that partition. Each table names its run, and the release run will replace
-them.
+the signed-off partition of run r06 and the top of run r10, which was built on
+that partition. Run r09 rebuilt the partition from a clean checkout and gave a
+different netlist, which the top has not yet been built on. Each table names
+its run, and the release run will replace them.
 Every figure that involves the deskew SRAMs rests on their abstract views and
 is an estimate.
 
@@ -91,7 +92,7 @@ define them at their pins on one time base, with nothing between their edges
 beyond the common uncertainty (27 ps setup, 8 ps hold). You must therefore
 deliver the two clocks to the pins with their rising edges aligned, and balance
 their chip trees to each other. Inside the block, ``aclk`` is delayed at its
-root by a chain of buffers (11 in r08) until its registers' mean arrival is
+root by a chain of buffers (10 in r10) until its registers' mean arrival is
 close to that of the top's ``clk_core`` registers, because the tree builder
 balances each clock alone.
 
@@ -107,17 +108,16 @@ the clock pin named.
 =========== ==================================== ========= ========= ========= =====
 clock       registers, from                      SS        TT        FF        run
 =========== ==================================== ========= ========= ========= =====
-clk_core    top's own, from the top pin          434.8 ps  321.9 ps  258.1 ps  r08
-aclk        top's own, from the top pin          415.8 ps  307.6 ps  244.0 ps  r08
-fmt_clk     top's own, from the top pin          266.6 ps  203.7 ps  168.2 ps  r08
+clk_core    top's own, from the top pin          397.4 ps  295.2 ps  237.1 ps  r10
+aclk        top's own, from the top pin          385.5 ps  285.4 ps  226.7 ps  r10
+fmt_clk     top's own, from the top pin          243.3 ps  185.4 ps  152.6 ps  r10
 clk_core    partition's, from the partition pin  238.9 ps  177.7 ps  142.6 ps  r06
 adc_clk     partition's, from the partition pin  114.6 ps  84.5 ps   67.4 ps   r06
 =========== ==================================== ========= ========= ========= =====
 
 From the top's ``clk_core`` pin, the latest arrival at any register, those in
-the partitions included and the scheduled ones aside, is 531.2 ps at SS, and
-the skew through the hierarchy is 93.9 ps (r08 on the r06 partitions, against
-limits of 595 ps and 100 ps).
+the partitions included, is 497.5 ps at SS, and the skew through the hierarchy
+is 90.1 ps (r10 on the r06 partitions, against limits of 595 ps and 100 ps).
 
 Modes and scan
 --------------
@@ -138,13 +138,13 @@ chains                      clock        flops per chain                       r
 =========================== ============ ===================================== =====
 5g, 5g+1, 5g+2, 5g+3        clk_core     1,080, 1,081, 1,081, 1,081            r06
 5g+4                        adc_clkg     633                                   r06
-20, 21                      clk_core     2,133, 2,134                          r08
-22                          aclk         531                                   r08
-23                          fmt_clk      601                                   r08
+20, 21                      clk_core     2,046, 2,047                          r10
+22                          aclk         531                                   r10
+23                          fmt_clk      601                                   r10
 =========================== ============ ===================================== =====
 
-The 24 chains hold 25,223 flops, and the scan shift simulation of the routed
-r08 top passed all of them. Chains are stitched by location after placement,
+The 24 chains hold 25,049 flops, and the scan shift simulation of the routed
+r10 top passed all of them. Chains are stitched by location after placement,
 and their lengths change from run to run. Each link runs from a flop's ``QN``
 to the next flop's ``SI``, and a bit leaves ``scan_out`` inverted once for each
 flop it passed. The reset synchronizers stay out of scan: four flops in each
@@ -178,7 +178,7 @@ synchronizer within one cycle of its receiving clock: 888.9 ps for
 
 Both modes assume that a ``BUFx4_ASAP7_75t_L`` drives each input, clock pins
 included, and that each output drives 10 fF. No port meets logic without a
-buffer between (r08).
+buffer between (r10).
 
 Pins are 0.024 by 0.240 um on M5, on the M5 track grid, along the north and
 south edges.
@@ -230,9 +230,9 @@ part                            power      current   run
 =============================== ========== ========= =============================
 one partition                   23.51 mW   33.6 mA   r06
 four partitions                 94.03 mW   134.3 mA  r06
-top's own cells                 17.01 mW   24.3 mA   r08
-nine SRAMs (estimate)           30.72 mW   43.9 mA   r08
-whole block                     141.75 mW  202.5 mA  r08 on the r06 partitions
+top's own cells                 16.37 mW   23.4 mA   r10
+nine SRAMs (estimate)           30.72 mW   43.9 mA   r10
+whole block                     141.12 mW  201.6 mA  r10 on the r06 partitions
 =============================== ========== ========= =============================
 
 The SRAMs count with 3 mW each, as the specification sets for the drop
@@ -248,7 +248,7 @@ centre.
 level       share  VDD      VSS      worst at                  run
 =========== ====== ======== ======== ========================= =====
 partition   1%     0.58%    0.63%    the south third           r06
-top         2%     0.92%    0.90%    the coefficient SRAM      r08
+top         2%     0.91%    0.90%    the coefficient SRAM      r10
 =========== ====== ======== ======== ========================= =====
 
 Added up, the two levels drop 1.50% on ``VDD`` and 1.53% on ``VSS``. Your own
@@ -297,7 +297,7 @@ Turnarounds and status
 
 At each wrap turnaround, write TURN = 0x1. The block saves the coefficients of
 the current direction and loads those of the other direction for all 32
-tracks. This took about 1.2 us in the testbench's turnaround run (r08).
+tracks. This took about 1.2 us in the testbench's turnaround run (r10).
 Accesses to the coefficient window wait until it ends. TURN[7:4] shows the
 partitions that were skipped because their converter was in reset.
 
@@ -341,23 +341,12 @@ Open items
 ----------
 
 The partition passed signoff whole in r06. The top has not passed, and these
-items stood in the project's pending list when this was written, all measured
-in r08:
+items stood in the project's pending list when this was written, both measured
+in r10:
 
-* The data slew at SS reaches 334.6 ps against 320 ps on three
+* The data slew at SS reaches 327.4 ps against 320 ps on three
   placement-repair buffers.
-* The ``clk_core`` port skew is 54.9 ps at SS, 48.8 ps at TT and 45.0 ps at FF
-  against 44.4 ps, on one port register (``u_deskew_wr0/write_lane[2]``).
-* The clock slew at TT reaches 74.5 ps against 60 ps on one of 5,411 clock
-  pins (``u_deskew_wr0/data0[6]``).
-* Flat timing across the hierarchy misses hold by 6.3 ps at SS and 6.2 ps at
-  FF, from the partitions' ``vel_group_skew`` registers into the velocity
-  estimator's input registers, where the top reads +3.3 ps from the
-  partitions' timing views.
-* Of the 168 registers with a scheduled clock offset, 11 lie more than 20 ps
-  from their target (worst 24.0 ps).
+* The ``clk_core`` port skew is 68.5 ps at SS, 64.9 ps at TT and 62.3 ps at FF
+  against 44.4 ps, on one port register (``u_deskew_wr0/write_lane[7]``).
 
-The last two items concern the velocity estimator's registers that held five
-times each group word, which the RTL has since removed. The top has not yet
-been rebuilt on that RTL, and no hand-off set has yet been built from a
-signed-off run.
+No hand-off set has yet been built from a signed-off run.

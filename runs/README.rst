@@ -17,9 +17,14 @@ r05   rdch_group   signoff    +28.5 ps     0          +12.7 ps 0        0       
 r06   rdch_group   signoff    +27.4 ps     0          +11.2 ps 0        0       5,298 um2
 r07   rdch_top     signoff    -36.3 ps     -132.5 ps  -2.7 ps  0        see r07 see r07
 r08   rdch_top     signoff    +9.2 ps      0          +3.3 ps  0        0       see r08
+r09   rdch_group   signoff    +26.9 ps     0          +10.9 ps 0        0       5,283 um2
+r10   rdch_top     signoff    +32.1 ps     0          +0.7 ps  0        0       see r10
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
 plan's definition of its utilization. r06 is the first run with SIGNOFF PASS,
 for the partition. r07 is the first whole run of the top, and r08 the first
-on the signed-off partition, after the top's ECO stage.
+on the signed-off partition, after the top's ECO stage. r09 rebuilt the
+partition from a clean checkout and passed after its new ECO stage. r10 is the
+top with the velocity input rank at the mean arrival and the clock tree
+balanced after it was built, on the r06 partition.

@@ -9,62 +9,61 @@ aligned 256-bit rows for the sequence detector, keeps the forward and reverse
 coefficient sets, and holds the AXI4-Lite registers. It is implemented in
 ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![rdch_top after the ECO stage (r08)](runs/images/r08_rdch_top_final.png)
+![A 40 x 20 um window of rdch_top (r10): the bottom edge of a partition at the top, the top's own cell rows below it, and the corner of a deskew SRAM at the bottom right. Gate, active, M1 and M2 are drawn.](runs/images/r10_rdch_top_final.png)
 
-The design is **not signed off**. The partition passes `signoff` whole (r06,
-SIGNOFF PASS). The top was rebuilt on that partition and run whole after its
-ECO stage (r08). It now meets setup and hold in both modes, its IR share, LVS
-and routing, and misses the clock port skew limit on one register, the clock
-slew limit on one pin and the data slew limit on three pins, each by a few
-picoseconds. DRC is clean in the rule classes that signoff judges. The r08
-run ended SIGNOFF FAIL because it was made with r07's rows still in the
-pending list. With the rows rewritten, `signoff run --only
-slack,electrical,clocks,macros` on the same databases passes slack and macros
-and reads clocks and electrical as OPEN. ir, lvs and drc had failed only on
-their stale rows and were not run again. Every open item stands in `signoff/pending`
-with its figure.
+The design is **not signed off**. Release 1.0 has not been made, since its
+bars need every check closed at both levels from one clean `make signoff`.
 
-RTL freeze is declared with this pass: the RTL in `rtl/` is the one that both
-levels were built from, unchanged since commit 0f7017a, and coverage (90% of
-lines and branches) runs in CI. From here on an RTL change needs a reason from
-a report, a review or a failing test, named in its commit.
+| level | run | commit | verdict | open |
+|---|---|---|---|---|
+| rdch_group | r06 | 0f7017a | SIGNOFF PASS | none |
+| rdch_group, clean rebuild | r09 | 47c2a8f | SIGNOFF PASS | none (lock not applicable in the clone) |
+| rdch_top, on the r06 partition | r10 | 58c0bfb | SIGNOFF FAIL | data slew on 3 pins, port skew on 1 register, the r06 partition report older than the top-only RTL change (all in `signoff/pending`) |
+
+r10 is the top after the review finding DR19: the velocity estimator's input
+rank takes the partitions' words at the mean clock arrival, no offset is
+scheduled, and the clock tree is balanced after it is built. It meets setup
+and hold in both modes at every corner, in `signoff` and in flat timing with
+both levels' netlists and SPEFs. r09 rebuilt the partition from a clean
+checkout with an empty `build/`; since the partition now reads only its own
+RTL files, synthesis gave a different netlist from r06's, so r10 was built on
+the r06 partition that was already in the build cache. `make signoff` has not
+yet run end to end from a clean checkout. Every open item stands in
+`signoff/pending` with its figure and cause.
+
+RTL freeze stands (commit 0f7017a). The only RTL change since, in
+`rdch_velocity`, answers DR19 and is named in its commit.
 
 ## Targets and results
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
-unless the row says otherwise. The top of r08 was built on the abstract of the
-partition of r06 and checked after its ECO stage.
+unless the row says otherwise. The partition's figures are r06's, the
+signed-off database that r10 was built on; r09's are in its record.
 
-| target (from the specification) | limit | measured | run |
+| target (from the specification) | limit | partition (r06) | top (r10) |
 |---|---|---|---|
-| clk_core at SS, 5% OCV, 27 ps uncertainty | 0.8889 ns | partition setup +27.4 ps; top +9.2 ps | r06, r08 |
-| hold at FF | no violation | partition +11.2 ps; top +3.3 ps (both modes) | r06, r08 |
-| sustained per-track sample rate | at least 135 MS/s | 135.01 MS/s, no sample lost | bench `workload` |
-| coverage of lines and branches | 90% each | partition 99.3% and 96.2%; top 99.1% and 96.5% | r06, CI |
-| mutants caught by the bench | 26 of 30, and 14 of 20 in control logic | partition 28 and 18; top 29 and 17 | r06, r08 |
-| per-track timing loop | at most 18 cycles | 17 cycles | plan, model self-test |
-| velocity loop | at most 10 cycles | 6 cycles, by stage count | plan |
-| partition size | 26,000 cells planned, `EQ_TAPS` 8 to 16 | 35,839 cells at `EQ_TAPS` = 8 | r06 |
-| top's own logic | 14,000 cells planned | 34,473 cells | r04 |
-| die areas | | partition 137.16 x 68.58 um (9,406 um2); top 586.87 x 151.2 um (88,735 um2) | r06, r08 |
-| utilization | 52% and 54% at the start | partition 58.1%, top 54.8% (plan's definition), routed | r06, r08 |
-| SLVT share of cells | at most 32% per level | partition 17.4%; top 19.4% | r06, r08 |
-| clk_core insertion, from the partition pin | 350 ps | 238.9 ps mean at SS (signoff); 280.6 ps in flat timing | r06, r08 |
-| skew in a partition | 80 ps | 31.6 ps; port registers within 24.8 ps of the mean | r06 |
-| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | 531.2 ps and 93.9 ps at SS (flat timing) | r08 |
-| scheduled offsets | within 120 ps, each within 20 ps of its target | 168 registers at +25 ps; 11 of them up to 24.0 ps from it | r08 |
-| flat timing across the hierarchy | no violation | setup +2.3 ps at SS; hold -6.3 ps at SS, -6.2 ps at FF | r08 |
-| hold buffers | under 8% of cell area | partition 2.66%; top 4.96% | r06, r08 |
-| static IR drop | 3% per rail (1% partition, 2% top) | partition 0.58% / 0.63%; top 0.92% / 0.90% (VDD / VSS); sum 1.50% / 1.54% | r06, r08 |
-| DRC, LVS, routing | none | partition clean; top DRC clean in the judged rule classes (189 of 944 windows), LVS and routing clean | r06, r08 |
-| clock slew, port skew | 60 ps at TT; 44.4 ps | partition 19.0 ps, 24.8 ps; top 74.5 ps on 1 pin, 54.9 ps on 1 register | r06, r08 |
-| slew at data pins | Liberty's 320 ps | partition clean; top 334.6 ps on 3 pins | r06, r08 |
-| scan shift through every chain | every chain | partition 5 of 5; top 24 of 24 (own check) | r06, r08 |
-
-`make signoff` has not yet run end to end from a clean checkout. r08's top
-was built with `make eco-rdch_top FLOW_CORES=14` in the repository on the
-partition of r06, whose stages were up to date; CI (`.ci/run`) runs the
-partition through placement only.
+| setup at SS, func and shift | 0 | +27.4 ps, +2,717 ps | +32.1 ps, +3,266 ps |
+| setup TNS at SS | 0 | 0 | 0 |
+| hold at FF, func and shift | 0 | +11.2 ps | +0.7 ps (both modes) |
+| flat timing across the hierarchy (own check) | no violation | | setup +27.4 ps at SS; hold +27.0 ps at SS, +4.8 ps at FF (func), +9.1 ps at FF (shift) |
+| sustained per-track sample rate | at least 135 MS/s | | 135.01 MS/s (bench `workload`) |
+| coverage of lines and branches | 90% each | 99.3%, 96.2% | 99.1%, 96.7% |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 28, 18 | 29, 18 (with 1 proved equivalent) |
+| per-track timing loop, velocity loop | 18, 10 cycles | 17 cycles | 6 cycles, by stage count |
+| die | locked outline | 137.16 x 68.58 um (9,406 um2) | 586.87 x 151.2 um (88,734.7 um2) |
+| own logic | 26,000 and 14,000 cells planned | 35,839 cells | 33,254 cells (synthesis of the r10 RTL) |
+| SLVT share of cells | at most 32% | 17.4% | 21.7% |
+| hold buffers | under 8% of cell area | 2.66% | 4.97% |
+| clk_core insertion, from the partition pin | 350 ps | 238.9 ps (signoff); 282.1 ps in flat timing at SS | |
+| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 497.5 ps and 90.1 ps at SS (flat timing; r08 531.2 and 93.9) |
+| skew in a partition | 80 ps | 31.6 ps | 31.7 ps in flat timing at SS |
+| scheduled offsets | within 120 ps, 20 ps of target, none at a partition pin | | none scheduled |
+| clock slew at TT | 60 ps | 19.0 ps | 46.9 ps (r08 74.5) |
+| port skew | 44.4 ps | 24.8 ps | 68.5 ps on `u_deskew_wr0/write_lane[7]` (r08 54.9) |
+| slew at data pins | Liberty's 320 ps | clean | 327.4 ps on 3 pins at SS |
+| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.58% / 0.63% | 0.91% / 0.90%; sum 1.50% / 1.53% |
+| DRC, LVS, routing | none | clean | clean in the rule classes that signoff judges; LVS and routing clean |
+| scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 |
 
 ## Using the repository
 
@@ -72,9 +71,11 @@ partition through placement only.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the mutant proofs, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
 | `make mutant-proofs` | equivalence proofs, each beside a control that must fail, of the mutants of `signoff`'s draws that no bench run can catch: top 13, 91 and 95, and partition 29 (`tests/mutant_proofs/prove.py`) |
-| `make signoff` | every level from RTL to GDS, a whole `signoff` run of the partition and then of the top, and the own checks; it takes hours and fails at the end if anything missed |
+| `make signoff` | every level from RTL to GDS and a whole `signoff` run of each, with the own checks; the partition's signoff run goes beside the top's flow and the scan shift simulations beside the top's signoff run, and `build/signoff/times` gets each part's wall time; it fails at the end if anything missed |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
-| `make eco-rdch_top` | the top's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, new and resized cells legalized and their nets rerouted, then the final report and GDS of the variant `eco`, which `signoff` and the own checks read |
+| `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, new and resized cells legalized with a free site on each side and the nets around them rerouted, then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
+| `make handoff` | the views of both levels for chip integration in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlists for timing and LVS, SPEF, SDC as committed and resolved, skew schedule) with a manifest of checksums, commit and signoff verdict |
+| `make skew-schedule-doc RUN=rNN` | `doc/skew_schedule.rst` from the skew schedule and the flat timing of a run |
 | `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation and the checks below, each miss written to `signoff/pending` |
 | `make checks-bad`, `make scan-shift-bad`, `make xreset-bad` | each own check run on its bad input, where it must fail |
@@ -86,12 +87,14 @@ run restarts at the stage that changed. The top's synthesis reads the
 partition's abstract, so a change to the partition rebuilds the top as well.
 
 The own checks cover what `signoff` does not measure: flat timing across the
-hierarchy in `sta` (both final netlists and SPEFs, both modes, SS and FF), the
-`clk_core` insertion delay and skew from those arrivals, the skew schedule in
-`constraints/skew_schedule.csv` (the 168 registers of the velocity input rank that
-the top's ECO stage clocks later), the
-SLVT share of cells, the hold-buffer share of cell area, utilization by the
-plan's definition and the sum of the two levels' IR drops.
+hierarchy in `sta` (both final netlists and SPEFs, both modes, SS and FF, with
+clock arrivals at TT too), the `clk_core` insertion delay and skew from those
+arrivals with a table for each partition and the top registers that face it,
+the skew schedule in `constraints/skew_schedule.csv` (empty, and no offset may
+sit on a register at a partition pin), the SLVT share of cells, the
+hold-buffer share of cell area, utilization by the plan's definition and the
+sum of the two levels' IR drops. `make mutant-proofs` proves equivalent the
+mutants that no bench run can catch.
 
 ## Tools
 
@@ -105,6 +108,6 @@ installs the Debian packages it needs and checks for the rest.
 - `doc/plan.rst`: the specification, with the datapath arithmetic, floorplan and clocking
 - `doc/interface.rst`: ports, registers, where requests meet, and resets
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
-- `doc/integration.rst`: start-up, turnarounds and status for chip integration
+- `doc/integration.rst`: the hand-off views, clocks, modes, power, resets and known limitations, for chip integration
 - `runs/`: the run table and a record of each run that decided something
 - `signoff/pending`: every open item with its figure, when there is one (none is open in the checks that CI runs)

@@ -70,7 +70,7 @@ Sign-off. The whole run ended SIGNOFF FAIL on three checks, with 26 passed:
 The three are in ``signoff/pending`` with their causes. The run began with an
 empty pending list, so it reads FAIL rather than OPEN; ``signoff run --only
 levels,clocks,electrical`` was made again with the rows in place
-(``build/signoff/r10_pending``).
+(``build/signoff/r10_pending``) and read all three OPEN.
 
 ================================ ====================== ======================
 figure                           r08                    r10

@@ -118,8 +118,10 @@ own-checks:
 # Whole sign-off of every level, partition first
 # Each signoff run and each own check runs even when an earlier one misses,
 # and the target fails at the end if any did. Independent parts run side by
-# side: the partition's signoff run beside the top's flow, and the scan shift
-# simulations beside the top's signoff run. SIGNOFF_TIMES gets each part's
+# side: once the partition is routed, its ECO stage, final views and signoff
+# run beside the top's flow, which is built on the partition's routed views;
+# the top's ECO stage then repairs against the final views, and the scan shift
+# simulations run beside the top's signoff run. SIGNOFF_TIMES gets each part's
 # start and end.
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_TIMES = build/signoff/times
@@ -128,7 +130,7 @@ SIGNOFF_STAMP = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 # The partition's run shares the machine with the top's 12 flow threads
 SIGNOFF_GROUP_JOBS ?= 4
 
-.PHONY: signoff-group-run signoff-top-run top-flow own-simulations
+.PHONY: signoff-group-run signoff-top-run top-flow top-route group-final own-simulations
 
 signoff-group: eco-rdch_group
 	$(MAKE) --no-print-directory signoff-group-run
@@ -139,10 +141,23 @@ signoff-group-run:
 	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(SIGNOFF_GROUP_JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_group)
 
+# The partition's ECO stage and final views, then its signoff run
+group-final:
+	@$(call SIGNOFF_STAMP,start partition ECO and views)
+	$(MAKE) --no-print-directory abstract-rdch_group
+	@$(call SIGNOFF_STAMP,end partition ECO and views)
+	$(MAKE) --no-print-directory signoff-group-run
+
+# The top from synthesis to detailed routing, on the partition's routed views
+top-route:
+	@$(call SIGNOFF_STAMP,start top flow to routing)
+	$(MAKE) --no-print-directory route-rdch_top
+	@$(call SIGNOFF_STAMP,end top flow to routing)
+
 top-flow:
-	@$(call SIGNOFF_STAMP,start top flow)
+	@$(call SIGNOFF_STAMP,start top final and ECO)
 	$(MAKE) --no-print-directory eco-rdch_top
-	@$(call SIGNOFF_STAMP,end top flow)
+	@$(call SIGNOFF_STAMP,end top final and ECO)
 
 signoff-top: abstract-rdch_group eco-rdch_top
 	$(MAKE) --no-print-directory signoff-top-run
@@ -164,9 +179,10 @@ signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
 	@$(call SIGNOFF_STAMP,start partition flow)
-	$(MAKE) --no-print-directory abstract-rdch_group
+	$(MAKE) --no-print-directory abstract-route-rdch_group
 	@$(call SIGNOFF_STAMP,end partition flow)
-	$(MAKE) --no-print-directory -j 2 signoff-group-run top-flow
+	$(MAKE) --no-print-directory -j 2 group-final top-route
+	$(MAKE) --no-print-directory top-flow
 	$(MAKE) --no-print-directory -j 2 signoff-top-run own-simulations
 	@$(call SIGNOFF_STAMP,start own checks)
 	$(MAKE) --no-print-directory checks CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)

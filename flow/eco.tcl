@@ -32,7 +32,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_design -slew_margin 10 -cap_margin 10 -verbose
+set slew_margin [expr {[env_var_exists_and_non_empty RDCH_ECO_SLEW_MARGIN] ? $::env(RDCH_ECO_SLEW_MARGIN) : 10}]
+repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
 repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1

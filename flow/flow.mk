@@ -23,6 +23,9 @@ FLOW_CORES_rdch_top ?= 12
 FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_RUN = FLOW_CORES=$(FLOW_CORES_$(1)) FLOW_DONT_USE='$(FLOW_DONT_USE)' FLOW_RTL='$(RTL_FILES_$(1))' $(FLOW_DIR)/run_stage.sh $(1)
 
+# A level's own runner where it has one (the top's names its partition views)
+FLOW_LEVEL_RUN = $(if $(FLOW_RUN_$(1)),$(FLOW_RUN_$(1)),$(call FLOW_RUN,$(1)))
+
 # Inputs of each stage
 FLOW_VIEW_FILES = $(wildcard $(RDCH_ROOT)/views/*.lef $(RDCH_ROOT)/views/*.lib)
 FLOW_GROUP_ABSTRACT = $(FLOW_BUILD)/rdch_group/abstract
@@ -43,39 +46,39 @@ define FLOW_LEVEL
 .PHONY: synth-$(1) floorplan-$(1) pdn-$(1) gplace-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1)
 
 synth-$(1): $(3)
-	@$(call FLOW_RUN,$(1)) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
+	@$(call FLOW_LEVEL_RUN,$(1)) synth "" "$(call FLOW_SYNTH_INPUTS,$(1)) $(2)" \
 	    do-yosys-canonicalize do-yosys do-1_synth
 
 floorplan-$(1): synth-$(1)
-	@$(call FLOW_RUN,$(1)) floorplan synth "$(call FLOW_FLOORPLAN_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) floorplan synth "$(call FLOW_FLOORPLAN_INPUTS,$(1))" \
 	    do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
 
 pdn-$(1): floorplan-$(1)
-	@$(call FLOW_RUN,$(1)) pdn floorplan "$(call FLOW_PDN_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) pdn floorplan "$(call FLOW_PDN_INPUTS,$(1))" \
 	    do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
 
 gplace-$(1): pdn-$(1)
-	@$(call FLOW_RUN,$(1)) gplace pdn "$(call FLOW_GPLACE_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) gplace pdn "$(call FLOW_GPLACE_INPUTS,$(1))" \
 	    do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 place-$(1): gplace-$(1)
-	@$(call FLOW_RUN,$(1)) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) place gplace "$(call FLOW_PLACE_INPUTS,$(1))" \
 	    do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 cts-$(1): place-$(1)
-	@$(call FLOW_RUN,$(1)) cts place "$(call FLOW_CTS_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) cts place "$(call FLOW_CTS_INPUTS,$(1))" \
 	    do-4_1_cts do-4_cts
 
 grt-$(1): cts-$(1)
-	@$(call FLOW_RUN,$(1)) grt cts "$(call FLOW_ROUTE_INPUTS,$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) grt cts "$(call FLOW_ROUTE_INPUTS,$(1))" \
 	    do-5_1_grt
 
 route-$(1): grt-$(1)
-	@$(call FLOW_RUN,$(1)) route grt "" \
+	@$(call FLOW_LEVEL_RUN,$(1)) route grt "" \
 	    do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final-$(1): route-$(1) $(FLOW_FINAL_FILES_$(1))
-	@$(call FLOW_RUN,$(1)) final route "$(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_FINAL_FILES_$(1))" \
+	@$(call FLOW_LEVEL_RUN,$(1)) final route "$(call FLOW_FINAL_INPUTS,$(1)) $(FLOW_FINAL_FILES_$(1))" \
 	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))
 endef
 
@@ -94,8 +97,20 @@ $(FLOW_GROUP_GDS): $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/$(FLOW_GROU
 	mkdir -p $(dir $@)
 	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $< $@ --prefix rdch_group_
 
+# The partition views that the top's stages are built on
+GROUP_ABSTRACT_FROM ?= final
+# The top runs from synthesis to GDS on the views of the partition's routed
+# base result, so that it starts while the partition's ECO stage and signoff
+# run. Its ECO stage then repairs against the views of the partition's final
+# result (FLOW_GROUP_VARIANT), which differ from these by the partition's few
+# ECO cells. CI builds both from the placed partition.
+FLOW_GROUP_BUILD_VIEWS = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),$(FLOW_GROUP_ABSTRACT),$(FLOW_BUILD)/rdch_group/abstract_route)
+FLOW_GROUP_BUILD_TARGET = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),abstract-rdch_group,abstract-route-rdch_group)
+FLOW_GROUP_VIEW_FILES = $(addprefix $(1)/,rdch_group.lef rdch_group_ss.lib rdch_group_ff.lib)
+FLOW_RUN_rdch_top = RDCH_GROUP_VIEWS=$(FLOW_GROUP_BUILD_VIEWS) $(call FLOW_RUN,rdch_top)
+
 $(eval $(call FLOW_LEVEL,rdch_group,,))
-$(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch_group.lef $(FLOW_GROUP_ABSTRACT)/rdch_group_ss.lib $(FLOW_GROUP_ABSTRACT)/rdch_group_ff.lib,abstract-rdch_group))
+$(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(call FLOW_GROUP_VIEW_FILES,$(FLOW_GROUP_BUILD_VIEWS)),$(FLOW_GROUP_BUILD_TARGET)))
 
 # ECO on a level's routed database
 # Slew, capacitance, setup and hold are repaired on the extracted parasitics,
@@ -103,13 +118,15 @@ $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(FLOW_GROUP_ABSTRACT)/rdch
 # is the filled database of the variant eco, whose final report and GDS are
 # written as in the base flow. The partition's ECO mends the few hold misses
 # that detailed routing leaves (0.8 ps at an input port in a clean rebuild).
-FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
+# The top's ECO times the partitions by their final views.
+FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(call FLOW_GROUP_VIEW_FILES,$(FLOW_GROUP_ABSTRACT))
 FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
+FLOW_ECO_DEPS_rdch_top = abstract-rdch_group
 FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10
 
 define FLOW_ECO
 .PHONY: eco-$(1)
-eco-$(1): final-$(1)
+eco-$(1): final-$(1) $(FLOW_ECO_DEPS_$(1))
 	@$(call FLOW_RUN,$(1)) eco final "$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/$(1)/flow.sdc $(FLOW_ECO_FILES_$(1))" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO_ARGS_$(1)) \
 	    RDCH_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
@@ -125,7 +142,6 @@ $(eval $(call FLOW_ECO,rdch_top))
 # It is written from the partition's ECO result. CI writes it from the placed
 # partition (GROUP_ABSTRACT_FROM=place), so every top figure that rests on that
 # one is an estimate.
-GROUP_ABSTRACT_FROM ?= final
 GROUP_ABSTRACT_TARGET = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),place-rdch_group,$(if $(filter eco,$(FLOW_GROUP_VARIANT)),eco-rdch_group,final-rdch_group))
 GROUP_ABSTRACT_STAGE = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),place,$(if $(filter eco,$(FLOW_GROUP_VARIANT)),eco_final,final))
 GROUP_ABSTRACT_RESULTS = $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/$(if $(filter place,$(GROUP_ABSTRACT_FROM)),base,$(FLOW_GROUP_VARIANT))
@@ -138,6 +154,16 @@ abstract-rdch_group: $(GROUP_ABSTRACT_TARGET)
 	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	    RDCH_ABSTRACT_DB=$(GROUP_ABSTRACT_DB) \
 	    RDCH_ABSTRACT_SPEF=$(GROUP_ABSTRACT_SPEF) RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
+
+# Views of the partition's routed base result, which the top's stages are
+# built on
+.PHONY: abstract-route-rdch_group
+abstract-route-rdch_group: final-rdch_group
+	@$(call FLOW_RUN,rdch_group) abstract_route final "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
+	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_route \
+	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.odb \
+	    RDCH_ABSTRACT_SPEF=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.spef \
+	    RDCH_ABSTRACT_DIR=$(FLOW_BUILD)/rdch_group/abstract_route
 
 # Run a script in a level's ORFS environment
 FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \

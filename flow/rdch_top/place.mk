@@ -10,8 +10,9 @@ export RDCH_SCAN_CHAINS = clk_core {20 21} aclk {22} fmt_clk {23}
 export POST_RESIZE_TCL = $(RDCH_ROOT)/flow/supplies.tcl
 export POST_DETAIL_PLACE_TCL = $(RDCH_ROOT)/flow/supplies.tcl
 
-# Repair slew and capacitance to 10% inside their limits
+# Repair slew to 20% and capacitance to 10% inside their limits
 # With no margin, three placement-repair buffers ended 15 ps over the slow
-# corner's 320 ps slew limit after routing.
-export SLEW_MARGIN = 10
+# corner's 320 ps slew limit after routing (r07), and with 10% three ended
+# 7 ps over (r10).
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 10

@@ -22,8 +22,11 @@ export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 30
 
 # ECO margins on the extracted parasitics
+# The slew margin is that of placement: r10's ECO repaired to 10% inside the
+# limit and left three pins 2 to 7 ps over it at signoff.
 export RDCH_ECO_SETUP_MARGIN = 10
 export RDCH_ECO_HOLD_MARGIN = 10
+export RDCH_ECO_SLEW_MARGIN = 20
 
 # Routing
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

@@ -105,6 +105,94 @@ proc driver_input_net {inst} {
     return "NULL"
 }
 
+# A branch of its own for a late port register with no near net to take
+# In r10 the head of scan chain 20 stayed 68.5 ps after the mean at SS
+# (limit 44.4), since every net within 60 um hung off one 134 um branch. Each
+# tree net within 150 um whose driver leaves 10 to 60 ps before the mean is
+# tried in turn: the register is fed from it through a BUFx4 halfway, the
+# arrival is measured on placement parasitics, and the best is kept if it
+# comes nearer the mean than the register's own leaf.
+proc remove_port_branch {clock_pin leaf_net} {
+    set net [$clock_pin getNet]
+    set buffer [[$net getFirstOutput] getInst]
+    $clock_pin disconnect
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+        }
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $clock_pin connect $leaf_net
+}
+
+proc port_branch {name clock_pin error mean} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaf_net [$clock_pin getNet]
+    lassign [sink_location $clock_pin] x y
+    set candidates {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || $net eq $leaf_net} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set driver_inst [$driver getInst]
+        if {![string match clkbuf_*_clk_core_regs [$driver_inst getName]] || [[$driver_inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        lassign [sink_location $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance > 150 * $dbu} {
+            continue
+        }
+        if {[catch {set lead [expr {$mean - [clock_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]}]}]} {
+            continue
+        }
+        if {$lead < 10.0 || $lead > 60.0} {
+            continue
+        }
+        lappend candidates [list $distance $net $driver_x $driver_y]
+    }
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 7]
+    set best ""
+    set best_error $error
+    foreach candidate $candidates {
+        lassign $candidate distance net driver_x driver_y
+        set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location $location \
+            -buffer_name clkbuf_port -net_name clk_port
+        [$clock_pin getNet] setSigType CLOCK
+        estimate_parasitics -placement
+        set trial [expr {[clock_arrival $name/CLK] - $mean}]
+        puts [format "Port register %s: %.1f ps from the mean through a branch from %s (%.1f um)" $name $trial \
+            [$net getName] [expr {double($distance) / $dbu}]]
+        remove_port_branch $clock_pin $leaf_net
+        if {abs($trial) < abs($best_error) - 5.0} {
+            set best $candidate
+            set best_error $trial
+        }
+    }
+    estimate_parasitics -placement
+    if {$best eq ""} {
+        return $error
+    }
+    lassign $best distance net driver_x driver_y
+    $clock_pin disconnect
+    $clock_pin connect $net
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
+        -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
+        -buffer_name clkbuf_port -net_name clk_port
+    [$clock_pin getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    return [expr {[clock_arrival $name/CLK] - $mean}]
+}
+
 dict for {name inst} $port_registers {
     set clock_pin [$inst findITerm CLK]
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
@@ -170,6 +258,9 @@ dict for {name inst} $port_registers {
             [$clock_pin getNet] setSigType CLOCK
             estimate_parasitics -placement
             set error [expr {[clock_arrival $name/CLK] - $mean}]
+        }
+        if {abs($error) > 20.0} {
+            set error [port_branch $name $clock_pin $error $mean]
         }
     }
     puts [format "Port register %s: %.1f ps from the mean at SS, was %.1f" $name $error $before]

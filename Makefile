@@ -130,7 +130,15 @@ SIGNOFF_STAMP = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 # The partition's run shares the machine with the top's 12 flow threads
 SIGNOFF_GROUP_JOBS ?= 4
 
-.PHONY: signoff-group-run signoff-top-run top-flow top-route group-final own-simulations
+# Each level's run holds the release bars, where nothing may be open, and
+# writes its figures to runs/signoff.csv, to be committed with the run's
+# record
+SIGNOFF_RUN_ARGS ?= --release --record
+
+# The top's run has the machine to itself, apart from the scan simulations
+SIGNOFF_TOP_JOBS ?= 12
+
+.PHONY: signoff-group-run signoff-top-run top-flow top-route group-final own-simulations own-checks-flow
 
 signoff-group: eco-rdch_group
 	$(MAKE) --no-print-directory signoff-group-run
@@ -138,7 +146,7 @@ signoff-group: eco-rdch_group
 signoff-group-run:
 	mkdir -p build/signoff
 	@$(call SIGNOFF_STAMP,start signoff rdch_group)
-	$(SIGNOFF) run signoff/rdch_group.toml --out build/signoff/rdch_group -j $(SIGNOFF_GROUP_JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/rdch_group.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/rdch_group -j $(SIGNOFF_GROUP_JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_group)
 
 # The partition's ECO stage and final views, then its signoff run
@@ -165,7 +173,7 @@ signoff-top: abstract-rdch_group eco-rdch_top
 signoff-top-run:
 	mkdir -p build/signoff
 	@$(call SIGNOFF_STAMP,start signoff rdch_top)
-	$(SIGNOFF) run signoff/rdch_top.toml --out build/signoff/rdch_top -j $(JOBS) || echo "signoff rdch_top" >> $(SIGNOFF_STATUS)
+	$(SIGNOFF) run signoff/rdch_top.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/rdch_top -j $(SIGNOFF_TOP_JOBS) || echo "signoff rdch_top" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_top)
 
 own-simulations:
@@ -175,6 +183,14 @@ own-simulations:
 	done
 	@$(call SIGNOFF_STAMP,end scan shift and four-state simulations)
 
+# The own checks that read the flow's results, beside the top's signoff run;
+# the IR sum reads both signoff reports and comes last
+own-checks-flow:
+	@$(call SIGNOFF_STAMP,start own checks on the flow's results)
+	$(MAKE) --no-print-directory checks CHECKS_TARGETS="$(filter-out check-ir-sum,$(CHECKS_TARGETS))" \
+	    CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end own checks on the flow's results)
+
 signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
@@ -183,10 +199,10 @@ signoff:
 	@$(call SIGNOFF_STAMP,end partition flow)
 	$(MAKE) --no-print-directory -j 2 group-final top-route
 	$(MAKE) --no-print-directory top-flow
-	$(MAKE) --no-print-directory -j 2 signoff-top-run own-simulations
-	@$(call SIGNOFF_STAMP,start own checks)
-	$(MAKE) --no-print-directory checks CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)
-	@$(call SIGNOFF_STAMP,end own checks)
+	$(MAKE) --no-print-directory -j 3 signoff-top-run own-simulations own-checks-flow
+	@$(call SIGNOFF_STAMP,start IR sum)
+	$(MAKE) --no-print-directory checks CHECKS_TARGETS=check-ir-sum CHECKS_PENDING=signoff/pending || echo "own check IR sum" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end IR sum)
 	@cat $(SIGNOFF_TIMES)
 	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
 	@echo "make signoff: every level passed"

@@ -165,6 +165,7 @@ proc port_branch {name clock_pin error mean} {
         set location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]]
         $clock_pin disconnect
         $clock_pin connect $net
+        estimate_parasitics -placement
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] -location $location \
             -buffer_name clkbuf_port -net_name clk_port
         [$clock_pin getNet] setSigType CLOCK
@@ -173,6 +174,7 @@ proc port_branch {name clock_pin error mean} {
         puts [format "Port register %s: %.1f ps from the mean through a branch from %s (%.1f um)" $name $trial \
             [$net getName] [expr {double($distance) / $dbu}]]
         remove_port_branch $clock_pin $leaf_net
+        estimate_parasitics -placement
         if {abs($trial) < abs($best_error) - 5.0} {
             set best $candidate
             set best_error $trial
@@ -185,6 +187,7 @@ proc port_branch {name clock_pin error mean} {
     lassign $best distance net driver_x driver_y
     $clock_pin disconnect
     $clock_pin connect $net
+    estimate_parasitics -placement
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/CLK] \
         -location [list [expr {($x + $driver_x) / 2.0 / $dbu}] [expr {($y + $driver_y) / 2.0 / $dbu}]] \
         -buffer_name clkbuf_port -net_name clk_port

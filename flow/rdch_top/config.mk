@@ -7,7 +7,9 @@ export SDC_FILE = $(RDCH_ROOT)/flow/rdch_top/flow.sdc
 
 # The partition is a hardened block, read from its abstract
 export VERILOG_FILES = $(filter-out %/rdch_group.v,$(FLOW_RTL))
-export RDCH_GROUP_VIEWS = $(RDCH_ROOT)/build/flow/rdch_group/abstract
+# The flow's stages name the views of the partition's routed base result, and
+# the ECO stage those of its final result (flow/flow.mk).
+export RDCH_GROUP_VIEWS ?= $(RDCH_ROOT)/build/flow/rdch_group/abstract
 
 # Macros: the partition, the deskew SRAM and the kit's coefficient SRAM
 export ADDITIONAL_LEFS = $(RDCH_GROUP_VIEWS)/rdch_group.lef \

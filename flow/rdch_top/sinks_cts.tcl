@@ -107,11 +107,14 @@ proc driver_input_net {inst} {
 
 # A branch of its own for a late port register with no near net to take
 # In r10 the head of scan chain 20 stayed 68.5 ps after the mean at SS
-# (limit 44.4), since every net within 60 um hung off one 134 um branch. Each
-# tree net within 150 um whose driver leaves 10 to 60 ps before the mean is
-# tried in turn: the register is fed from it through a BUFx4 halfway, the
-# arrival is measured on placement parasitics, and the best is kept if it
-# comes nearer the mean than the register's own leaf.
+# (limit 44.4), since every net within 60 um hung off one 134 um branch. Of
+# the tree nets within 150 um whose driver leaves 10 to 150 ps before the
+# mean, the 12 nearest are tried in turn: the register is fed from each
+# through a BUFx4 halfway, the arrival is measured on placement parasitics,
+# and the best is kept if it comes nearer the mean than the register's own
+# leaf. With drivers at most 60 ps ahead, the best of eight left
+# u_deskew_wr0/write_lane[6] 47.8 ps late, since a branch of 125 um and its
+# buffer take 60 to 90 ps.
 proc remove_port_branch {clock_pin leaf_net} {
     set net [$clock_pin getNet]
     set buffer [[$net getFirstOutput] getInst]
@@ -152,12 +155,12 @@ proc port_branch {name clock_pin error mean} {
         if {[catch {set lead [expr {$mean - [clock_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]"]}]}]} {
             continue
         }
-        if {$lead < 10.0 || $lead > 60.0} {
+        if {$lead < 10.0 || $lead > 150.0} {
             continue
         }
         lappend candidates [list $distance $net $driver_x $driver_y]
     }
-    set candidates [lrange [lsort -integer -index 0 $candidates] 0 7]
+    set candidates [lrange [lsort -integer -index 0 $candidates] 0 11]
     set best ""
     set best_error $error
     foreach candidate $candidates {

@@ -130,10 +130,10 @@ SIGNOFF_STAMP = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
 # The partition's run shares the machine with the top's 12 flow threads
 SIGNOFF_GROUP_JOBS ?= 4
 
-# Each level's run holds the release bars, where nothing may be open, and
-# writes its figures to runs/signoff.csv, to be committed with the run's
-# record
-SIGNOFF_RUN_ARGS ?= --release --record
+# Each level's run writes its figures to runs/signoff.csv, to be committed
+# with the run's record; make release then holds the release bars, which
+# compare the figures with that record
+SIGNOFF_RUN_ARGS ?= --record
 
 # The top's run has the machine to itself, apart from the scan simulations
 SIGNOFF_TOP_JOBS ?= 12
@@ -182,6 +182,17 @@ own-simulations:
 	    $(MAKE) --no-print-directory $$target OWN_PENDING=signoff/pending || echo "own check $$target" >> $(SIGNOFF_STATUS); \
 	done
 	@$(call SIGNOFF_STAMP,end scan shift and four-state simulations)
+
+# The release bars on both levels, after make signoff, each in a folder of
+# its own; nothing may be open
+.PHONY: release release-rdch_group release-rdch_top
+release: release-rdch_group release-rdch_top
+
+release-rdch_group:
+	$(SIGNOFF) run signoff/rdch_group.toml --release --out build/signoff/release_rdch_group -j $(SIGNOFF_GROUP_JOBS)
+
+release-rdch_top:
+	$(SIGNOFF) run signoff/rdch_top.toml --release --out build/signoff/release_rdch_top -j $(SIGNOFF_TOP_JOBS)
 
 # The own checks that read the flow's results, beside the top's signoff run;
 # the IR sum reads both signoff reports and comes last

@@ -89,8 +89,23 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set touched [dict create]
+# Around the changed cells and every cell on one of their nets: a new buffer
+# on a scan net left the far flop's scan input to be reached again between
+# untouched wires, and the router stopped with DRT-1231 there (r11).
+set around [dict create]
 foreach inst $changed {
+    dict set around [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        foreach other [$net getITerms] {
+            dict set around [[$other getInst] getName] [$other getInst]
+        }
+    }
+}
+puts "ECO: [dict size $around] cells on or at the changed cells"
+set touched [dict create]
+foreach inst [dict values $around] {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -126,15 +141,21 @@ puts "ECO: wires of $rerouted nets removed on [dict size $touched] cells"
 global_route -end_incremental
 
 # Route, and once more from the guides alone if a pin has no access point
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "ECO: detailed routing stopped ($message); every signal wire is removed and routed again"
+# The clock nets keep their wires: routed again from the guides, the
+# partition's root nets ended with 99 spacing violations to VSS on M1 and M2
+# (r11).
+proc eco_destroy_wires {block types} {
     foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
+        if {[$net isSpecial] || [$net getSigType] ni $types} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
+}
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+    puts "ECO: detailed routing stopped ($message); every data wire is removed and routed again"
+    eco_destroy_wires $block {SIGNAL RESET SCAN TIEOFF ANALOG}
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
 }
 

@@ -153,7 +153,75 @@ proc eco_destroy_wires {block types} {
         }
     }
 }
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+
+# The pin that the router last found without an access point, from the log
+proc eco_blocked_pin {} {
+    if {![env_var_exists_and_non_empty RDCH_ECO_LOG] || ![file readable $::env(RDCH_ECO_LOG)]} {
+        return ""
+    }
+    set source [open $::env(RDCH_ECO_LOG)]
+    set text [read $source]
+    close $source
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+    if {![llength $found]} {
+        return ""
+    }
+    return [lindex $found end]
+}
+
+# Remove the wires of every net on the cells within reach of one cell
+proc eco_destroy_near {block grid inst reach bucket} {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set removed 0
+    set seen [dict create]
+    for {set gx [expr {$x0 / $bucket}]} {$gx <= $x1 / $bucket} {incr gx} {
+        for {set gy [expr {$y0 / $bucket}]} {$gy <= $y1 / $bucket} {incr gy} {
+            if {![dict exists $grid "$gx,$gy"]} continue
+            foreach other [dict get $grid "$gx,$gy"] {
+                if {[dict exists $seen [$other getName]]} continue
+                dict set seen [$other getName] 1
+                set other_box [$other getBBox]
+                if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    set wire [$net getWire]
+                    if {$wire ne "NULL"} {
+                        odb::dbWire_destroy $wire
+                        incr removed
+                    }
+                }
+            }
+        }
+    }
+    return $removed
+}
+
+# When the router stops on a pin without an access point, the wires of the
+# nets around that pin's cell go too and it runs again, up to twice more;
+# after that every data wire goes. In r11 the partition's ECO stopped twice
+# on u_equalizer.group_s5[23]/SI, whose net had no new cell; routed again
+# from the guides, its data wires took about 45 minutes.
+set routed 0
+for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+        set routed 1
+        break
+    }
+    set pin [eco_blocked_pin]
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [expr {$inst_name eq "" ? "NULL" : [$block findInst $inst_name]}]
+    if {$attempt == 2 || $inst eq "NULL"} {
+        break
+    }
+    set removed [eco_destroy_near $block $grid $inst $reach $bucket]
+    puts "ECO: detailed routing stopped ($message) at $pin; wires of $removed nets within 3 um removed, attempt [expr {$attempt + 2}]"
+}
+if {!$routed} {
     puts "ECO: detailed routing stopped ($message); every data wire is removed and routed again"
     eco_destroy_wires $block {SIGNAL RESET SCAN TIEOFF ANALOG}
     detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

@@ -130,6 +130,7 @@ eco-$(1): final-$(1) $(FLOW_ECO_DEPS_$(1))
 	@$(call FLOW_RUN,$(1)) eco final "$(FLOW_DIR)/eco.tcl $(FLOW_DIR)/flow.mk $(FLOW_DIR)/$(1)/route.mk $(FLOW_DIR)/$(1)/flow.sdc $(FLOW_ECO_FILES_$(1))" \
 	    run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO_ARGS_$(1)) \
 	    RDCH_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
+	    RDCH_ECO_LOG=$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/eco.log \
 	    RDCH_ECO_RESULTS=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
 	@$(call FLOW_RUN,$(1)) eco_final eco "$(FLOW_FINAL_FILES_$(1))" \
 	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))

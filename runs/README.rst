@@ -19,6 +19,7 @@ r07   rdch_top     signoff    -36.3 ps     -132.5 ps  -2.7 ps  0        see r07 
 r08   rdch_top     signoff    +9.2 ps      0          +3.3 ps  0        0       see r08
 r09   rdch_group   signoff    +26.9 ps     0          +10.9 ps 0        0       5,283 um2
 r10   rdch_top     signoff    +32.1 ps     0          +0.7 ps  0        0       see r10
+r11   both         flow       see r11      see r11    see r11  0        not run see r11
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -28,3 +29,7 @@ on the signed-off partition, after the top's ECO stage. r09 rebuilt the
 partition from a clean checkout and passed after its new ECO stage. r10 is the
 top with the velocity input rank at the mean arrival and the clock tree
 balanced after it was built, on the r06 partition.
+
+r11 rebuilt both levels from an empty build folder in the order that ``make
+signoff`` now takes, with the top built on the partition's routed views; no
+signoff run finished in the session.

@@ -71,10 +71,13 @@ With that change (commit 19fe3fc) the router stopped again on the same pin
 in its second pass; after the wires of 291 nets around it were removed, it
 went on from 2,551 violations to 275 and stopped on another scan input,
 ``u_equalizer.sum_s6[23]/SI``, where 256 nets were removed for a third
-attempt. Both pins are scan inputs of SDFHx1 flops whose nets the ECO did
-not change. The third attempt was still routing when the session's results
-were written, so the partition has no ECO database and no signoff run in
-r11; r09 remains its last signed-off build (SIGNOFF PASS). r11's base result
+attempt. The third attempt went from 2,804 violations to 374 and stopped on
+the scan enable of ``u_equalizer.u_coef.g_entry[1].value[118]``, and the
+stage fell back to routing every data net again, which had ended with 96
+violations before. All three pins are scan pins of SDFH flops whose nets the
+ECO did not change, so the retry around the named pin does not reach the
+cause. The fallback was still routing when the session's results were
+written, so the partition has no ECO database and no signoff run in r11; r09 remains its last signed-off build (SIGNOFF PASS). r11's base result
 gives r09's slack figures at the same endpoints, but the two netlists were
 not compared.
 

@@ -73,10 +73,10 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute every net on a changed cell or beside one
+# Reroute every net on a changed cell, and the small nets beside one
 # The router stopped with DRT-1231 on an untouched pin beside a new hold
-# buffer, since the old wires left it no access point. The nets of every cell
-# within 3 um of a changed one are routed again too.
+# buffer, since the old wires left it no access point. The small data nets of
+# every cell within 3 um of a changed one are routed again too.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {3 * $dbu}]
 set bucket [expr {10 * $dbu}]
@@ -89,15 +89,32 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Around the changed cells and every cell on one of their nets: a new buffer
-# on a scan net left the far flop's scan input to be reached again between
-# untouched wires, and the router stopped with DRT-1231 there (r11).
+# Only small data nets lose their wires
+# Clock nets keep theirs (rerouted from the guides, the partition's roots ended
+# with 99 spacing violations to VSS in r11), and so do nets of more pins than
+# RDCH_ECO_REROUTE_PINS: in r11 the scan enable and reset nets beside the
+# changed cells took their whole trees into the reroute, 3,031 nets at the
+# partition and 18,642 at the top.
+set reroute_pins [expr {[env_var_exists_and_non_empty RDCH_ECO_REROUTE_PINS] ? $::env(RDCH_ECO_REROUTE_PINS) : 8}]
+proc eco_small_net {net pins} {
+    if {$net eq "NULL" || [$net isSpecial]} {
+        return 0
+    }
+    if {[$net getSigType] in {CLOCK POWER GROUND}} {
+        return 0
+    }
+    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $pins}]
+}
+
+# Around the changed cells and every cell on one of their small nets: a new
+# buffer on a scan net left the far flop's scan input to be reached again
+# between untouched wires, and the router stopped with DRT-1231 there (r11).
 set around [dict create]
 foreach inst $changed {
     dict set around [$inst getName] $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {![eco_small_net $net $reroute_pins]} continue
         foreach other [$net getITerms] {
             dict set around [[$other getInst] getName] [$other getInst]
         }
@@ -125,11 +142,23 @@ foreach inst [dict values $around] {
         }
     }
 }
+# The changed cells' own nets are routed again whatever their size
 set rerouted 0
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
+    }
+}
 dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} continue
+        if {![eco_small_net $net $reroute_pins]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -169,8 +198,8 @@ proc eco_blocked_pin {} {
     return [lindex $found end]
 }
 
-# Remove the wires of every net on the cells within reach of one cell
-proc eco_destroy_near {block grid inst reach bucket} {
+# Remove the wires of every small data net on the cells within reach of one cell
+proc eco_destroy_near {block grid inst reach bucket pins} {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -188,7 +217,7 @@ proc eco_destroy_near {block grid inst reach bucket} {
                 if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {$net eq "NULL" || [$net isSpecial]} continue
+                    if {![eco_small_net $net $pins]} continue
                     set wire [$net getWire]
                     if {$wire ne "NULL"} {
                         odb::dbWire_destroy $wire
@@ -218,7 +247,7 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
     if {$attempt == 2 || $inst eq "NULL"} {
         break
     }
-    set removed [eco_destroy_near $block $grid $inst $reach $bucket]
+    set removed [eco_destroy_near $block $grid $inst $reach $bucket $reroute_pins]
     puts "ECO: detailed routing stopped ($message) at $pin; wires of $removed nets within 3 um removed, attempt [expr {$attempt + 2}]"
 }
 if {!$routed} {

@@ -117,8 +117,11 @@ $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(call FLOW_GROUP_VIEW_FILE
 # only new and resized cells move, and their nets are routed again. The result
 # is the filled database of the variant eco, whose final report and GDS are
 # written as in the base flow. The partition's ECO mends the few hold misses
-# that detailed routing leaves (0.8 ps at an input port in a clean rebuild).
+# that detailed routing leaves (1.0 ps at an input port in r09 and r11).
 # The top's ECO times the partitions by their final views.
+# The partition's ECO repairs hold to 10 ps: flat timing read hold inside a
+# partition up to 6.4 ps worse than the partition alone (r10: +4.8 ps flat
+# against +11.2 ps alone).
 FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(call FLOW_GROUP_VIEW_FILES,$(FLOW_GROUP_ABSTRACT))
 FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
 FLOW_ECO_DEPS_rdch_top = abstract-rdch_group

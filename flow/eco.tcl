@@ -73,9 +73,33 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Reroute every net on a changed cell, and the small nets beside one
+# Route as the flow does, where RDCH_ECO_ROUTE is flow
+# Detailed routing on the partition's routed database stopped with DRT-1231 on
+# the same untouched scan input, u_equalizer.group_s5[23]/SI, in its second
+# pass in r09, r11 and r12, whichever nets around the new cells were routed
+# again. The flow's own routing, from an unrouted database with fresh guides,
+# routed the same cells clean in each of those runs. So every wire goes, and
+# the database is written as the clock tree stage's result of the variant eco;
+# the flow's global and detailed routing, fill and final report then run on it
+# (make's stage eco_route), with no repair in global routing.
+if {[env_var_exists_and_non_empty RDCH_ECO_ROUTE] && $::env(RDCH_ECO_ROUTE) eq "flow"} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    file mkdir $::env(RDCH_ECO_RESULTS)
+    write_db $::env(RDCH_ECO_RESULTS)/4_cts.odb
+    write_sdc -no_timestamp $::env(RDCH_ECO_RESULTS)/4_cts.sdc
+    puts "ECO: every signal and clock wire removed; the flow routes the variant eco from its clock tree stage"
+    exit
+}
+
+# Reroute every net on a changed cell, and the small, short nets beside one
 # The router stopped with DRT-1231 on an untouched pin beside a new hold
-# buffer, since the old wires left it no access point. The small data nets of
+# buffer, since the old wires left it no access point. The small, short data nets of
 # every cell within 3 um of a changed one are routed again too.
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {3 * $dbu}]
@@ -89,24 +113,43 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# Only small data nets lose their wires
+# Only small, short data nets lose their wires
 # Clock nets keep theirs (rerouted from the guides, the partition's roots ended
 # with 99 spacing violations to VSS in r11), and so do nets of more pins than
 # RDCH_ECO_REROUTE_PINS: in r11 the scan enable and reset nets beside the
 # changed cells took their whole trees into the reroute, 3,031 nets at the
-# partition and 18,642 at the top.
+# partition and 18,642 at the top. Nets whose pins span more than
+# RDCH_ECO_REROUTE_SPAN um keep theirs too: at the partition, nets from the
+# south edge's port registers up to the equalizer's rows 27 um away were
+# routed again through its crowded rows, and the router stopped with DRT-1231
+# on an untouched scan input there, 22 um from the nearest new cell.
 set reroute_pins [expr {[env_var_exists_and_non_empty RDCH_ECO_REROUTE_PINS] ? $::env(RDCH_ECO_REROUTE_PINS) : 8}]
-proc eco_small_net {net pins} {
+set reroute_span [expr {[env_var_exists_and_non_empty RDCH_ECO_REROUTE_SPAN] ? $::env(RDCH_ECO_REROUTE_SPAN) : 10}]
+set reroute_limit [list $reroute_pins [expr {round($reroute_span * [$block getDbUnitsPerMicron])}]]
+proc eco_small_net {net limit} {
+    lassign $limit pins span
     if {$net eq "NULL" || [$net isSpecial]} {
         return 0
     }
     if {[$net getSigType] in {CLOCK POWER GROUND}} {
         return 0
     }
-    return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] <= $pins}]
+    set terms [concat [$net getITerms] [$net getBTerms]]
+    if {[llength $terms] > $pins} {
+        return 0
+    }
+    set boxes {}
+    foreach term $terms {
+        lappend boxes [$term getBBox]
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    return [expr {$x1 - $x0 <= $span && $y1 - $y0 <= $span}]
 }
 
-# Around the changed cells and every cell on one of their small nets: a new
+# Around the changed cells and every cell on one of their small, short nets: a new
 # buffer on a scan net left the far flop's scan input to be reached again
 # between untouched wires, and the router stopped with DRT-1231 there (r11).
 set around [dict create]
@@ -114,7 +157,7 @@ foreach inst $changed {
     dict set around [$inst getName] $inst
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![eco_small_net $net $reroute_pins]} continue
+        if {![eco_small_net $net $reroute_limit]} continue
         foreach other [$net getITerms] {
             dict set around [[$other getInst] getName] [$other getInst]
         }
@@ -158,7 +201,7 @@ foreach inst $changed {
 dict for {name inst} $touched {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {![eco_small_net $net $reroute_pins]} continue
+        if {![eco_small_net $net $reroute_limit]} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -198,8 +241,8 @@ proc eco_blocked_pin {} {
     return [lindex $found end]
 }
 
-# Remove the wires of every small data net on the cells within reach of one cell
-proc eco_destroy_near {block grid inst reach bucket pins} {
+# Remove the wires of every small, short data net on the cells within reach of one cell
+proc eco_destroy_near {block grid inst reach bucket limit} {
     set box [$inst getBBox]
     set x0 [expr {[$box xMin] - $reach}]
     set y0 [expr {[$box yMin] - $reach}]
@@ -217,7 +260,7 @@ proc eco_destroy_near {block grid inst reach bucket pins} {
                 if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
                 foreach iterm [$other getITerms] {
                     set net [$iterm getNet]
-                    if {![eco_small_net $net $pins]} continue
+                    if {![eco_small_net $net $limit]} continue
                     set wire [$net getWire]
                     if {$wire ne "NULL"} {
                         odb::dbWire_destroy $wire
@@ -247,7 +290,7 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
     if {$attempt == 2 || $inst eq "NULL"} {
         break
     }
-    set removed [eco_destroy_near $block $grid $inst $reach $bucket $reroute_pins]
+    set removed [eco_destroy_near $block $grid $inst $reach $bucket $reroute_limit]
     puts "ECO: detailed routing stopped ($message) at $pin; wires of $removed nets within 3 um removed, attempt [expr {$attempt + 2}]"
 }
 if {!$routed} {

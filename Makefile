@@ -118,10 +118,10 @@ own-checks:
 # Whole sign-off of every level, partition first
 # Each signoff run and each own check runs even when an earlier one misses,
 # and the target fails at the end if any did. Independent parts run side by
-# side: once the partition is routed, its ECO stage, final views and signoff
-# run beside the top's flow, which is built on the partition's routed views;
-# the top's ECO stage then repairs against the final views, and the scan shift
-# simulations run beside the top's signoff run. SIGNOFF_TIMES gets each part's
+# side: once the partition is routed, its ECO stage and final views run
+# beside the top's flow, which is built on the partition's routed views; the
+# top's ECO stage then repairs against the final views beside the partition's
+# signoff run, and the scan shift simulations run beside the top's signoff run. SIGNOFF_TIMES gets each part's
 # start and end.
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_TIMES = build/signoff/times
@@ -149,12 +149,11 @@ signoff-group-run:
 	$(SIGNOFF) run signoff/rdch_group.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/rdch_group -j $(SIGNOFF_GROUP_JOBS) || echo "signoff rdch_group" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_group)
 
-# The partition's ECO stage and final views, then its signoff run
+# The partition's ECO stage and final views
 group-final:
 	@$(call SIGNOFF_STAMP,start partition ECO and views)
 	$(MAKE) --no-print-directory abstract-rdch_group
 	@$(call SIGNOFF_STAMP,end partition ECO and views)
-	$(MAKE) --no-print-directory signoff-group-run
 
 # The top from synthesis to detailed routing, on the partition's routed views
 top-route:
@@ -209,7 +208,7 @@ signoff:
 	$(MAKE) --no-print-directory abstract-route-rdch_group
 	@$(call SIGNOFF_STAMP,end partition flow)
 	$(MAKE) --no-print-directory -j 2 group-final top-route
-	$(MAKE) --no-print-directory top-flow
+	$(MAKE) --no-print-directory -j 2 signoff-group-run top-flow
 	$(MAKE) --no-print-directory -j 3 signoff-top-run own-simulations own-checks-flow
 	@$(call SIGNOFF_STAMP,start IR sum)
 	$(MAKE) --no-print-directory checks CHECKS_TARGETS=check-ir-sum CHECKS_PENDING=signoff/pending || echo "own check IR sum" >> $(SIGNOFF_STATUS)

@@ -78,10 +78,10 @@ signed-off database that r10 was built on; r09's are in its record.
 |---|---|
 | `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the mutant proofs, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
 | `make mutant-proofs` | equivalence proofs, each beside a control that must fail, of the mutants of `signoff`'s draws that no bench run can catch: top 13, 91 and 95, and partition 29 (`tests/mutant_proofs/prove.py`) |
-| `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. Once the partition is routed, its ECO stage, final views and signoff run go beside the top's flow, which is built on the partition's routed views; the top's ECO stage repairs against the final views; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
+| `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. Once the partition is routed, its ECO stage and final views go beside the top's flow, which is built on the partition's routed views; the top's ECO stage repairs against the final views beside the partition's signoff run; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
 | `make release` | `signoff --release` on both levels after `make signoff`, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record that `make signoff` wrote |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
-| `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, new and resized cells legalized with a free site on each side and the nets around them rerouted, then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
+| `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, and new and resized cells legalized with a free site on each side. At the top, the nets of the changed cells and the small, short nets beside them are routed again; the partition is routed again whole by the flow's own global and detailed routing (stage `eco_route`), since routing on its routed database stopped on an untouched pin in r09, r11 and r12. Then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
 | `make handoff` | the views of both levels for chip integration in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlists for timing and LVS, SPEF, SDC as committed and resolved, skew schedule) with a manifest of checksums, commit and signoff verdict |
 | `make skew-schedule-doc RUN=rNN` | `doc/skew_schedule.rst` from the skew schedule and the flat timing of a run |
 | `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |

@@ -128,11 +128,15 @@ FLOW_ECO_DEPS_rdch_top = abstract-rdch_group
 FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10
 
 # A level whose ECO_ROUTE is flow has its ECO database routed by the flow's
-# own global and detailed routing (flow/eco.tcl says why), in the stage
-# eco_route; the others are routed in the ECO stage itself.
+# own global and detailed routing (flow/eco.tcl says why) in the stage
+# eco_route, and filled in the stage eco_fill; the others are routed in the
+# ECO stage itself. The top's routing on its routed database stopped in its
+# second pass too in r12, with DRT-1231 on an untouched scan enable pin
+# (u_deskew_rd/spare_data[156]/SE), after 6,947 nets had been rerouted.
 FLOW_ECO_ROUTE_rdch_group = flow
-FLOW_ECO_ARGS_rdch_group += RDCH_ECO_ROUTE=$(FLOW_ECO_ROUTE_rdch_group)
-FLOW_ECO_LAST = $(if $(filter flow,$(FLOW_ECO_ROUTE_$(1))),eco_route,eco)
+FLOW_ECO_ROUTE_rdch_top = flow
+FLOW_ECO_FLOW = $(filter flow,$(FLOW_ECO_ROUTE_$(1)))
+FLOW_ECO_LAST = $(if $(call FLOW_ECO_FLOW,$(1)),eco_fill,eco)
 
 define FLOW_ECO
 .PHONY: eco-$(1)
@@ -141,10 +145,11 @@ eco-$(1): final-$(1) $(FLOW_ECO_DEPS_$(1))
 	    run RUN_SCRIPT=$(FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco $(FLOW_ECO_ARGS_$(1)) \
 	    RDCH_ECO_SPEF=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/6_final.spef \
 	    RDCH_ECO_LOG=$(FLOW_BUILD)/$(1)/logs/asap7/$(1)/base/eco.log \
-	    RDCH_ECO_RESULTS=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco
-	$(if $(filter flow,$(FLOW_ECO_ROUTE_$(1))),@$(call FLOW_RUN,$(1)) eco_route eco "" \
-	    FLOW_VARIANT=eco SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc \
-	    do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
+	    RDCH_ECO_RESULTS=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/eco $(if $(call FLOW_ECO_FLOW,$(1)),RDCH_ECO_ROUTE=flow)
+	$(if $(call FLOW_ECO_FLOW,$(1)),@$(call FLOW_RUN,$(1)) eco_route eco "" \
+	    FLOW_VARIANT=eco SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route)
+	$(if $(call FLOW_ECO_FLOW,$(1)),@$(call FLOW_RUN,$(1)) eco_fill eco_route "" \
+	    FLOW_VARIANT=eco do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc)
 	@$(call FLOW_RUN,$(1)) eco_final $(call FLOW_ECO_LAST,$(1)) "$(FLOW_FINAL_FILES_$(1))" \
 	    FLOW_VARIANT=eco do-6_report do-gds $(FLOW_FINAL_ARGS_$(1))
 endef

@@ -7,10 +7,10 @@ SRAM. You instantiate it alone and connect the ports listed in the interface
 document. The die is 586.87 by 151.2 um in ASAP7, with signals routed to M7 and
 power on M8 and M9.
 
-The block is not signed off yet (see Open items). The figures below come from
-the signed-off partition of run r06 and the top of run r10, which was built on
-that partition. Run r09 rebuilt the partition from a clean checkout and gave a
-different netlist, which the top has not yet been built on. Each table names
+The block is not signed off yet (see Open items). The partition's figures
+below come from run r12, which passed signoff and its release bars; the top's
+come from run r10, which was built on the signed-off partition of run r06.
+The top has not yet been signed off on the r12 partition. Each table names
 its run, and the release run will replace them.
 Every figure that involves the deskew SRAMs rests on their abstract views and
 is an estimate.
@@ -111,8 +111,8 @@ clock       registers, from                      SS        TT        FF        r
 clk_core    top's own, from the top pin          397.4 ps  295.2 ps  237.1 ps  r10
 aclk        top's own, from the top pin          385.5 ps  285.4 ps  226.7 ps  r10
 fmt_clk     top's own, from the top pin          243.3 ps  185.4 ps  152.6 ps  r10
-clk_core    partition's, from the partition pin  238.9 ps  177.7 ps  142.6 ps  r06
-adc_clk     partition's, from the partition pin  114.6 ps  84.5 ps   67.4 ps   r06
+clk_core    partition's, from the partition pin  238.5 ps  177.2 ps  142.2 ps  r12
+adc_clk     partition's, from the partition pin  119.1 ps  88.7 ps   71.5 ps   r12
 =========== ==================================== ========= ========= ========= =====
 
 From the top's ``clk_core`` pin, the latest arrival at any register, those in
@@ -228,8 +228,8 @@ glitch power is left out.
 =============================== ========== ========= =============================
 part                            power      current   run
 =============================== ========== ========= =============================
-one partition                   23.51 mW   33.6 mA   r06
-four partitions                 94.03 mW   134.3 mA  r06
+one partition                   23.48 mW   33.5 mA   r12
+four partitions                 93.93 mW   134.2 mA  r12
 top's own cells                 16.37 mW   23.4 mA   r10
 nine SRAMs (estimate)           30.72 mW   43.9 mA   r10
 whole block                     141.12 mW  201.6 mA  r10 on the r06 partitions
@@ -247,11 +247,13 @@ centre.
 =========== ====== ======== ======== ========================= =====
 level       share  VDD      VSS      worst at                  run
 =========== ====== ======== ======== ========================= =====
-partition   1%     0.58%    0.63%    the south third           r06
+partition   1%     0.57%    0.59%    the south-east corner     r12
 top         2%     0.91%    0.90%    the coefficient SRAM      r10
 =========== ====== ======== ======== ========================= =====
 
-Added up, the two levels drop 1.50% on ``VDD`` and 1.53% on ``VSS``. Your own
+Added up, r12's partition and r10's top drop 1.48% on ``VDD`` and 1.49% on
+``VSS``; the own check that adds them has run on r10 and the r06 partition
+(1.50% and 1.53%). Your own
 drop to the M9 straps comes on top of that.
 
 Start-up and resets
@@ -340,13 +342,16 @@ reference model.
 Open items
 ----------
 
-The partition passed signoff whole in r06. The top has not passed, and these
-items stood in the project's pending list when this was written, both measured
-in r10:
+The partition passed signoff whole and its release bars in r12. The top has
+not passed. These items stood in the project's pending list when r10 was
+measured:
 
 * The data slew at SS reaches 327.4 ps against 320 ps on three
   placement-repair buffers.
 * The ``clk_core`` port skew is 68.5 ps at SS, 64.9 ps at TT and 62.3 ps at FF
   against 44.4 ps, on one port register (``u_deskew_wr0/write_lane[7]``).
 
-No hand-off set has yet been built from a signed-off run.
+The top's third attempts at both (r11) and its ECO database on the r12
+partition had not been measured in a signoff run when this was written, since
+that database was still being routed. The partition's hand-off set of r12 has
+been built; the top's has not.

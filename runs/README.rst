@@ -20,6 +20,8 @@ r08   rdch_top     signoff    +9.2 ps      0          +3.3 ps  0        0       
 r09   rdch_group   signoff    +26.9 ps     0          +10.9 ps 0        0       5,283 um2
 r10   rdch_top     signoff    +32.1 ps     0          +0.7 ps  0        0       see r10
 r11   both         flow       see r11      see r11    see r11  0        not run see r11
+r12   rdch_group   signoff    +25.2 ps     0          +6.2 ps  0        0       5,283 um2
+r12   rdch_top     ECO        see r12      see r12    see r12  0        not run see r12
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -33,3 +35,8 @@ balanced after it was built, on the r06 partition.
 r11 rebuilt both levels from an empty build folder in the order that ``make
 signoff`` now takes, with the top built on the partition's routed views; no
 signoff run finished in the session.
+
+r12 routes each level's ECO database with the flow's own routing, after the
+router stopped on an untouched scan pin whenever it routed an ECO on a routed
+database. The partition passed signoff and its release bars; the top's ECO
+database was still being routed at the end of the session.

@@ -20,6 +20,8 @@ bars need every check closed at both levels from one clean `make signoff`.
 | rdch_group, clean rebuild | r09 | 47c2a8f | SIGNOFF PASS | none (lock not applicable in the clone) |
 | rdch_top, on the r06 partition | r10 | 58c0bfb | SIGNOFF FAIL | data slew on 3 pins, port skew on 1 register, the r06 partition report older than the top-only RTL change |
 | both levels, rebuilt from an empty `build/` | r11 | 19fe3fc | no signoff run | the partition's ECO stage stops with DRT-1231 on scan inputs it did not change and was still routing; the top's ECO stage and both signoff runs did not run |
+| rdch_group, ECO routed by the flow | r12 | 96b96aa | SIGNOFF PASS, and PASS with `--release` | none |
+| rdch_top, ECO routed by the flow | r12 | 96b96aa | no signoff run | its ECO stage's routing on the routed database stopped with DRT-1231; the flow's routing of its ECO database was still running at the end of the session |
 
 r10 is the top after the review finding DR19: the velocity estimator's input
 rank takes the partitions' words at the mean clock arrival, no offset is
@@ -28,13 +30,18 @@ and hold in both modes at every corner, in `signoff` and in flat timing with
 both levels' netlists and SPEFs, and misses data slew and port skew.
 
 r11 rebuilt both levels on a new machine with an empty `build/`, in the order
-that `make signoff` now takes: the top's flow starts on the partition's routed
-views while the partition's ECO stage and signoff run, and the top's ECO
-stage repairs against the partition's final views. It carries the third
-attempts at the top's port skew (a clock branch of its own for a late port
-register) and data slew (repair to 20% inside the limit). The top was routed
-clean, but its ECO stage and signoff run did not fit in the session, so these
-attempts are not yet measured and the top's last figures remain r10's.
+that `make signoff` takes, with the third attempts at the top's port skew (a
+clock branch of its own for a late port register) and data slew (repair to
+20% inside the limit). The top was routed clean, but neither level's ECO stage
+was routed.
+
+r12 routes each level's ECO database with the flow's own global and detailed
+routing, since the router stopped with DRT-1231 on an untouched scan pin,
+in its second pass, whenever it routed an ECO on a routed database (r09, r11
+and r12, at both levels). The partition so rebuilt passes `signoff` whole and
+its release bars. The top's ECO database was still being routed when the
+session ended, so its port skew and data slew attempts are not yet measured,
+the top's last signoff figures remain r10's, and release 1.0 is not made.
 `make signoff` has not yet run end to end in one go. `signoff/pending` is
 empty, since no run since r10 has measured the top.
 
@@ -44,31 +51,32 @@ RTL freeze stands (commit 0f7017a). The only RTL change since, in
 ## Targets and results
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
-unless the row says otherwise. The partition's figures are r06's, the
-signed-off database that r10 was built on; r09's are in its record.
+unless the row says otherwise. The partition's figures are r12's, its latest
+signed-off database; the top's are r10's, which was built on the r06
+partition (r06's figures are in its record).
 
-| target (from the specification) | limit | partition (r06) | top (r10) |
+| target (from the specification) | limit | partition (r12) | top (r10) |
 |---|---|---|---|
-| setup at SS, func and shift | 0 | +27.4 ps, +2,717 ps | +32.1 ps, +3,266 ps |
+| setup at SS, func and shift | 0 | +25.2 ps, +2,718 ps | +32.1 ps, +3,266 ps |
 | setup TNS at SS | 0 | 0 | 0 |
-| hold at FF, func and shift | 0 | +11.2 ps | +0.7 ps (both modes) |
+| hold at FF, func and shift | 0 | +6.2 ps | +0.7 ps (both modes) |
 | flat timing across the hierarchy (own check) | no violation | | setup +27.4 ps at SS; hold +27.0 ps at SS, +4.8 ps at FF (func), +9.1 ps at FF (shift) |
 | sustained per-track sample rate | at least 135 MS/s | | 135.01 MS/s (bench `workload`) |
 | coverage of lines and branches | 90% each | 99.3%, 96.2% | 99.1%, 96.7% |
-| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 28, 18 | 29, 18 (with 1 proved equivalent) |
+| mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 29, 20 | 29, 18 (with 1 proved equivalent) |
 | per-track timing loop, velocity loop | 18, 10 cycles | 17 cycles | 6 cycles, by stage count |
 | die | locked outline | 137.16 x 68.58 um (9,406 um2) | 586.87 x 151.2 um (88,734.7 um2) |
-| own logic | 26,000 and 14,000 cells planned | 35,839 cells | 33,254 cells (synthesis of the r10 RTL) |
-| SLVT share of cells | at most 32% | 17.4% | 21.7% |
-| hold buffers | under 8% of cell area | 2.66% | 4.97% |
-| clk_core insertion, from the partition pin | 350 ps | 238.9 ps (signoff); 282.1 ps in flat timing at SS | |
+| own logic | 26,000 and 14,000 cells planned | 35,567 cells | 33,254 cells (synthesis of the r10 RTL) |
+| SLVT share of cells | at most 32% | 19.0% | 21.7% |
+| hold buffers | under 8% of cell area | 2.77% | 4.97% |
+| clk_core insertion, from the partition pin | 350 ps | 238.5 ps at SS | 282.1 ps in flat timing at SS, on the r06 partition |
 | insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 497.5 ps and 90.1 ps at SS (flat timing; r08 531.2 and 93.9) |
-| skew in a partition | 80 ps | 31.6 ps | 31.7 ps in flat timing at SS |
+| skew in a partition | 80 ps | 21.7 ps | 31.7 ps in flat timing at SS |
 | scheduled offsets | within 120 ps, 20 ps of target, none at a partition pin | | none scheduled |
-| clock slew at TT | 60 ps | 19.0 ps | 46.9 ps (r08 74.5) |
-| port skew | 44.4 ps | 24.8 ps | 68.5 ps on `u_deskew_wr0/write_lane[7]` (r08 54.9) |
+| clock slew at TT | 60 ps | 21.7 ps | 46.9 ps (r08 74.5) |
+| port skew | 44.4 ps | 15.0 ps | 68.5 ps on `u_deskew_wr0/write_lane[7]` (r08 54.9) |
 | slew at data pins | Liberty's 320 ps | clean | 327.4 ps on 3 pins at SS |
-| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.58% / 0.63% | 0.91% / 0.90%; sum 1.50% / 1.53% |
+| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.57% / 0.59% | 0.91% / 0.90%; sum 1.50% / 1.53% |
 | DRC, LVS, routing | none | clean | clean in the rule classes that signoff judges; LVS and routing clean |
 | scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 |
 

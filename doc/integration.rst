@@ -136,8 +136,8 @@ out chain ``k`` of partition ``g`` as its chain ``5g+k``.
 =========================== ============ ===================================== =====
 chains                      clock        flops per chain                       run
 =========================== ============ ===================================== =====
-5g, 5g+1, 5g+2, 5g+3        clk_core     1,080, 1,081, 1,081, 1,081            r06
-5g+4                        adc_clkg     633                                   r06
+5g, 5g+1, 5g+2, 5g+3        clk_core     1,080, 1,081, 1,081, 1,081            r12
+5g+4                        adc_clkg     633                                   r12
 20, 21                      clk_core     2,046, 2,047                          r10
 22                          aclk         531                                   r10
 23                          fmt_clk      601                                   r10

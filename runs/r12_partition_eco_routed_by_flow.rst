@@ -81,7 +81,10 @@ the record that the run above wrote to ``runs/signoff.csv``::
     SIGNOFF PASS rdch_group: 28 passed; not applicable: frozen, macros,
     antenna, rebuilt, levels, faults
 
-Own checks on the partition's final database: SLVT share 19.0% (limit 32%),
+Own checks on the partition's final database: the scan shift simulation
+passed all 5 chains (1,080, 1,081, 1,081, 1,081 and 633 flops, 4,956 in all),
+the four-state reset simulation of the RTL passed its 30 control outputs,
+SLVT share 19.0% (limit 32%),
 hold buffers 2.77% of cell area (2,010 ``BUFx2``, limit 8%), utilization 58.0%
 of the core. ``make handoff-rdch_group`` with no top report to name built its
 13 views and manifest in 53 s (the commit there reads ``-dirty``, since this

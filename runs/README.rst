@@ -37,6 +37,7 @@ signoff`` now takes, with the top built on the partition's routed views; no
 signoff run finished in the session.
 
 r12 routes each level's ECO database with the flow's own routing, after the
-router stopped on an untouched scan pin whenever it routed an ECO on a routed
-database. The partition passed signoff and its release bars; the top's ECO
-database was still being routed at the end of the session.
+router stopped on an untouched scan pin when it routed the partition's ECO on
+its routed database (r09, r11, r12) and the top's (r12). The partition passed
+signoff and its release bars; the top's ECO database was still being routed
+when this was written.

@@ -351,7 +351,8 @@ measured:
 * The ``clk_core`` port skew is 68.5 ps at SS, 64.9 ps at TT and 62.3 ps at FF
   against 44.4 ps, on one port register (``u_deskew_wr0/write_lane[7]``).
 
-The top's third attempts at both (r11) and its ECO database on the r12
-partition had not been measured in a signoff run when this was written, since
-that database was still being routed. The partition's hand-off set of r12 has
-been built; the top's has not.
+On the r12 partition, the top's ECO database routed again whole missed
+setup by 19.7 ps, hold by 7.9 ps and data slew on 5 pins, and the third port
+skew attempt clocked ``u_deskew_wr0/write_lane[6]`` 68.4 ps before the mean
+at SS (a run of slack, electrical and clocks only). The partition's hand-off
+set of r12 has been built; the top's has not.

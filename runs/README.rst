@@ -21,7 +21,7 @@ r09   rdch_group   signoff    +26.9 ps     0          +10.9 ps 0        0       
 r10   rdch_top     signoff    +32.1 ps     0          +0.7 ps  0        0       see r10
 r11   both         flow       see r11      see r11    see r11  0        not run see r11
 r12   rdch_group   signoff    +25.2 ps     0          +6.2 ps  0        0       5,283 um2
-r12   rdch_top     ECO        see r12      see r12    see r12  0        not run see r12
+r12   rdch_top     ECO        -19.7 ps     see r12    -7.9 ps  0        not run see r12
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -39,5 +39,5 @@ signoff run finished in the session.
 r12 routes each level's ECO database with the flow's own routing, after the
 router stopped on an untouched scan pin when it routed the partition's ECO on
 its routed database (r09, r11, r12) and the top's (r12). The partition passed
-signoff and its release bars; the top's ECO database was still being routed
-when this was written.
+signoff and its release bars; at the top, routing the whole database again
+undid the ECO's repair (a run of slack, electrical and clocks only).

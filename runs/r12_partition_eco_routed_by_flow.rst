@@ -113,9 +113,60 @@ partition::
 
     [ERROR DRT-1231] Pin u_deskew_rd/spare_data\[156\]$_DFFE_PP_/SE does not have access point
 
-So the top's ECO database is routed by the flow's own routing too (commit
-96b96aa). Its routing and fill are separate stages (``eco_route``,
-``eco_fill``), so that a stop after the detailed route keeps it.
+So the top's ECO database was routed by the flow's own routing too (commit
+96b96aa), in stages of their own (``eco_route``, ``eco_fill``) so that a stop
+after the detailed route keeps it. Global route had no overflow; detailed
+route left 12,727 violations after its first pass (the base route's left
+12,497) and ended with 0, in about 80 minutes; fill took 60 s and the final
+report and GDS 430 s.
+
+A signoff run of three groups on it (``signoff run signoff/rdch_top.toml
+--only slack,electrical,clocks --out build/signoff/rdch_top_probe_r12``,
+10 jobs, 11 minutes) failed all three::
+
+    fail setup/func/SS: -0.0197 ns (at least 0), u_axi_bridge.offset_event_value[17]$_SDFF_PP0_/QN
+         to u_deskew_lvl/level_raw_value[12]$_SDFFE_PP0P_/D; 13 of 12392 endpoints miss
+    fail hold/func/FF: -0.007936 ns (at least 0), u_deskew_lvl/u_tree/leaves[243]$_DFF_P_/QN
+         to u_deskew_lvl/u_tree/leaves[242]$_DFF_P_/SI; 13 of 12352 endpoints miss
+    fail hold/func/TT: -0.001206 ns, scan_in[22] to u_axi_regs/track_offset_value[125]$_SDFFE_PP0P_/SI
+    fail slew/func/SS: 5 pins over; worst place4723/Y 0.3589 ns (at most 0.32)
+    fail port_skew/func/SS/clk_core: 0.06839 ns (at most 0.044445),
+         u_deskew_wr0/write_lane[6]$_SDFFE_PP0P_/CLK at 0.3329, mean 0.4012
+    fail port_skew/func/TT/clk_core: 0.051311 ns (at most 0.044445)
+
+Clock slew and the other 20 clock items passed. The own flat timing check on
+the r12 pair, run beside it, read setup -19.7 ps and hold +4.2 ps at SS and
+hold -1.2 ps at TT in functional mode before this record was written.
+
+Diagnosis:
+
+- Routing the whole top again undid the ECO's repair. The ECO repaired setup,
+  hold and slew on the parasitics of the base routing (to +51.8 ps and
+  +10.1 ps), and a new routing moves every net's parasitics: the worst setup
+  slack fell to -19.7 ps and the worst hold to -7.9 ps. A repair on a routed
+  database only holds if its routing keeps the other wires, and routing that
+  way stops with DRT-1231 in this version of the router. Rerouting the whole
+  database is therefore no fix for the top, where margins are small; at the
+  partition, where setup has 25 ps and the ECO's hold margin is 10 ps, it
+  held.
+- Port skew, third attempt: the branch that the clock tree stage gave
+  ``u_deskew_wr0/write_lane[6]`` (86.2 ps late at placement) now clocks it
+  68.4 ps before the mean at SS. The branch overshot; the estimate at
+  placement (47.8 ps late) was far from the routed figure. Three attempts
+  have now missed this target (r08 moved the register to a nearby leaf, r10
+  balanced the tree after it was built, r11 gave it a branch of its own).
+
+Next: route the top's ECO on its routed database again, with only the changed
+cells' nets rerouted, so that the router's passes end before the second one,
+where it stopped; and put the port skew miss in ``signoff/pending`` with its
+best figure (54.9 ps, r08) and cause once a whole signoff run of the top has
+measured it.
+
+Picture: a 40 x 20 um window of the top's ECO result, with the south edge of
+a partition at the top and the top's own rows below
+(``runs/images/r12_rdch_top_final.png``).
+
+.. image:: images/r12_rdch_top_final.png
 
 Wall time
 ---------
@@ -132,6 +183,9 @@ partition signoff run (4 jobs)                  36 min
 partition release run (3 jobs)                  50 min
 top final stage on the new partition GDS        about 8 min
 top ECO to its stop in detailed routing         about 75 min
+top ECO repair, legalization and wire removal   301 s
+top ECO routing by the flow (eco_route)         about 90 min
+top fill and final report                       490 s
 =============================================== ===========
 
 ``make signoff`` was stopped once the partition's signoff run had started,

@@ -21,7 +21,7 @@ bars need every check closed at both levels from one clean `make signoff`.
 | rdch_top, on the r06 partition | r10 | 58c0bfb | SIGNOFF FAIL | data slew on 3 pins, port skew on 1 register, the r06 partition report older than the top-only RTL change |
 | both levels, rebuilt from an empty `build/` | r11 | 19fe3fc | no signoff run | the partition's ECO stage stops with DRT-1231 on scan inputs it did not change and was still routing; the top's ECO stage and both signoff runs did not run |
 | rdch_group, ECO routed by the flow | r12 | 96b96aa | SIGNOFF PASS, and PASS with `--release` | none |
-| rdch_top, ECO routed by the flow | r12 | 96b96aa | no signoff run | its ECO stage's routing on the routed database stopped with DRT-1231; the flow's routing of its ECO database was still running when this was written |
+| rdch_top, ECO routed by the flow | r12 | 96b96aa | SIGNOFF FAIL in a run of slack, electrical and clocks only | routing the whole top again undid the ECO's repair: setup -19.7 ps, hold -7.9 ps, slew 358.9 ps on 5 pins; port skew 68.4 ps early on `u_deskew_wr0/write_lane[6]` |
 
 r10 is the top after the review finding DR19: the velocity estimator's input
 rank takes the partitions' words at the mean clock arrival, no offset is
@@ -39,9 +39,11 @@ r12 routes each level's ECO database with the flow's own global and detailed
 routing, since the router stopped with DRT-1231 on an untouched scan pin,
 in its second pass, when it routed the partition's ECO on its routed database
 (r09, r11 and r12) and the top's (r12; the top's of r10 had routed clean). The
-partition so rebuilt passes `signoff` whole and its release bars. The top's
-ECO database was still being routed when this was written, so its port skew and data slew attempts are not yet measured,
-the top's last signoff figures remain r10's, and release 1.0 is not made.
+partition so rebuilt passes `signoff` whole and its release bars. At the
+top, routing the whole ECO database again undid the ECO's repair (setup at
+-19.7 ps, hold at -7.9 ps), and the third port skew attempt overshot (68.4
+ps early), so the top's last whole signoff figures remain r10's, and release 1.0
+is not made.
 `make signoff` has not yet run end to end in one go. `signoff/pending` is
 empty, since no run since r10 has measured the top.
 

@@ -29,8 +29,13 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew and capacitance, then setup and hold, on the routed parasitics
+# A level's clock hook (RDCH_ECO_CLOCK_TCL) moves clock arrivals first, so
+# that the repair sees them.
 remove_fillers
 global_route -start_incremental
+if {[env_var_exists_and_non_empty RDCH_ECO_CLOCK_TCL]} {
+    source $::env(RDCH_ECO_CLOCK_TCL)
+}
 
 set slew_margin [expr {[env_var_exists_and_non_empty RDCH_ECO_SLEW_MARGIN] ? $::env(RDCH_ECO_SLEW_MARGIN) : 10}]
 repair_design -slew_margin $slew_margin -cap_margin 10 -verbose
@@ -291,7 +296,14 @@ for {set attempt 0} {$attempt < 3 && !$routed} {incr attempt} {
         break
     }
     set removed [eco_destroy_near $block $grid $inst $reach $bucket $reroute_limit]
-    puts "ECO: detailed routing stopped ($message) at $pin; wires of $removed nets within 3 um removed, attempt [expr {$attempt + 2}]"
+    # The blocked pin's own net goes too, whatever its size: at the top in
+    # r12 it was a scan enable net of many pins, which the size limit kept.
+    set iterm [$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr removed
+    }
+    puts "ECO: detailed routing stopped ($message) at $pin; wires of $removed nets removed, attempt [expr {$attempt + 2}]"
 }
 if {!$routed} {
     puts "ECO: detailed routing stopped ($message); every data wire is removed and routed again"

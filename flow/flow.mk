@@ -122,19 +122,28 @@ $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(call FLOW_GROUP_VIEW_FILE
 # The partition's ECO repairs hold to 10 ps: flat timing read hold inside a
 # partition up to 6.4 ps worse than the partition alone (r10: +4.8 ps flat
 # against +11.2 ps alone).
-FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(call FLOW_GROUP_VIEW_FILES,$(FLOW_GROUP_ABSTRACT))
-FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl
+# The top's ECO first delays any core clock port register that the routed tree
+# clocks early (flow/rdch_top/eco_port_skew.tcl).
+FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(FLOW_DIR)/rdch_top/eco_port_skew.tcl \
+	$(call FLOW_GROUP_VIEW_FILES,$(FLOW_GROUP_ABSTRACT))
+FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
+	RDCH_ECO_CLOCK_TCL=$(FLOW_DIR)/rdch_top/eco_port_skew.tcl RDCH_ECO_REROUTE_PINS=0
 FLOW_ECO_DEPS_rdch_top = abstract-rdch_group
 FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10
 
 # A level whose ECO_ROUTE is flow has its ECO database routed by the flow's
 # own global and detailed routing (flow/eco.tcl says why) in the stage
 # eco_route, and filled in the stage eco_fill; the others are routed in the
-# ECO stage itself. The top's routing on its routed database stopped in its
-# second pass too in r12, with DRT-1231 on an untouched scan enable pin
-# (u_deskew_rd/spare_data[156]/SE), after 6,947 nets had been rerouted.
+# ECO stage itself. The top is routed in its ECO stage: routed whole by the
+# flow in r12, its tree's wires moved, and signoff's setup slack at
+# u_deskew_lvl/level_raw_value[12] fell from +51.8 ps (base routing) to
+# -19.7 ps, with the capture clock 95 ps ahead of the launch.
+# Its ECO routes only the changed cells' nets (RDCH_ECO_REROUTE_PINS=0). In
+# r12 the small, short nets within 3 um of them went too (6,947 nets), and
+# detailed routing took 29 and 31 min for its first two passes before it
+# stopped with DRT-1231 on an untouched scan enable pin.
 FLOW_ECO_ROUTE_rdch_group = flow
-FLOW_ECO_ROUTE_rdch_top = flow
+FLOW_ECO_ROUTE_rdch_top =
 FLOW_ECO_FLOW = $(filter flow,$(FLOW_ECO_ROUTE_$(1)))
 FLOW_ECO_LAST = $(if $(call FLOW_ECO_FLOW,$(1)),eco_fill,eco)
 

@@ -91,7 +91,7 @@ partition (r06's figures are in its record).
 | `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. Once the partition is routed, its ECO stage and final views go beside the top's flow, which is built on the partition's routed views; the top's ECO stage repairs against the final views beside the partition's signoff run; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
 | `make release` | `signoff --release` on both levels after `make signoff`, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record that `make signoff` wrote |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
-| `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: slew, setup and hold repair on the extracted parasitics, and new and resized cells legalized with a free site on each side. At the top, the nets of the changed cells and the small, short nets beside them are routed again; the partition is routed again whole by the flow's own global and detailed routing (stage `eco_route`), since routing on its routed database stopped on an untouched pin in r09, r11 and r12. Then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
+| `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: at the top, delay buffers first at any core clock port register that the routed tree clocks more than 10 ps before the mean; then slew, setup and hold repair on the extracted parasitics, and new and resized cells legalized with a free site on each side. At the top, only the changed cells' nets are routed again, on the routed database, so the clock tree keeps its wires; the partition is routed again whole by the flow's own global and detailed routing (stage `eco_route`), since routing on its routed database stopped on an untouched pin in r09, r11 and r12. Then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
 | `make handoff` | the views of both levels for chip integration in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlists for timing and LVS, SPEF, SDC as committed and resolved, skew schedule) with a manifest of checksums, commit and signoff verdict |
 | `make skew-schedule-doc RUN=rNN` | `doc/skew_schedule.rst` from the skew schedule and the flat timing of a run |
 | `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |

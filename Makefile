@@ -117,12 +117,11 @@ own-checks:
 
 # Whole sign-off of every level, partition first
 # Each signoff run and each own check runs even when an earlier one misses,
-# and the target fails at the end if any did. Independent parts run side by
-# side: once the partition is routed, its ECO stage and final views run
-# beside the top's flow, which is built on the partition's routed views; the
-# top's ECO stage then repairs against the final views beside the partition's
-# signoff run, and the scan shift simulations run beside the top's signoff run. SIGNOFF_TIMES gets each part's
-# start and end.
+# and the target fails at the end if any did. The top is built on the
+# partition's final views, so it starts once the partition's ECO stage and
+# views are done; the partition's signoff run goes beside the top's flow, and
+# the scan shift simulations and the own checks beside the top's signoff run.
+# SIGNOFF_TIMES gets each part's start and end.
 SIGNOFF_STATUS = build/signoff/status
 SIGNOFF_TIMES = build/signoff/times
 SIGNOFF_STAMP = echo "$$(date -u +%FT%TZ) $(1)" >> $(SIGNOFF_TIMES)
@@ -138,7 +137,7 @@ SIGNOFF_RUN_ARGS ?= --record
 # The top's run has the machine to itself, apart from the scan simulations
 SIGNOFF_TOP_JOBS ?= 12
 
-.PHONY: signoff-group-run signoff-top-run top-flow top-route group-final own-simulations own-checks-flow
+.PHONY: signoff-group-run signoff-top-run top-flow group-final own-simulations own-checks-flow
 
 signoff-group: eco-rdch_group
 	$(MAKE) --no-print-directory signoff-group-run
@@ -155,16 +154,11 @@ group-final:
 	$(MAKE) --no-print-directory abstract-rdch_group
 	@$(call SIGNOFF_STAMP,end partition ECO and views)
 
-# The top from synthesis to detailed routing, on the partition's routed views
-top-route:
-	@$(call SIGNOFF_STAMP,start top flow to routing)
-	$(MAKE) --no-print-directory route-rdch_top
-	@$(call SIGNOFF_STAMP,end top flow to routing)
-
+# The top from synthesis to its ECO stage, on the partition's final views
 top-flow:
-	@$(call SIGNOFF_STAMP,start top final and ECO)
+	@$(call SIGNOFF_STAMP,start top flow and ECO)
 	$(MAKE) --no-print-directory eco-rdch_top
-	@$(call SIGNOFF_STAMP,end top final and ECO)
+	@$(call SIGNOFF_STAMP,end top flow and ECO)
 
 signoff-top: abstract-rdch_group eco-rdch_top
 	$(MAKE) --no-print-directory signoff-top-run
@@ -205,9 +199,9 @@ signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
 	@$(call SIGNOFF_STAMP,start partition flow)
-	$(MAKE) --no-print-directory abstract-route-rdch_group
+	$(MAKE) --no-print-directory final-rdch_group
 	@$(call SIGNOFF_STAMP,end partition flow)
-	$(MAKE) --no-print-directory -j 2 group-final top-route
+	$(MAKE) --no-print-directory group-final
 	$(MAKE) --no-print-directory -j 2 signoff-group-run top-flow
 	$(MAKE) --no-print-directory -j 3 signoff-top-run own-simulations own-checks-flow
 	@$(call SIGNOFF_STAMP,start IR sum)

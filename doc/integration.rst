@@ -9,9 +9,10 @@ power on M8 and M9.
 
 The block is not signed off yet (see Open items). The partition's figures
 below come from run r12, which passed signoff and its release bars; the top's
-come from run r10, which was built on the signed-off partition of run r06.
-The top has not yet been signed off on the r12 partition. Each table names
-its run, and the release run will replace them.
+come from run r10, which was built on the signed-off partition of run r06,
+unless a table names run r13, the top on the r12 partition, whose signoff run
+failed on the partition's LEF and one LVS short. Each table names its run,
+and the release run will replace them.
 Every figure that involves the deskew SRAMs rests on their abstract views and
 is an estimate.
 
@@ -343,16 +344,20 @@ Open items
 ----------
 
 The partition passed signoff whole and its release bars in r12. The top has
-not passed. These items stood in the project's pending list when r10 was
-measured:
+not passed. Its latest signoff run (r13, on the r12 partition) passed every
+check but two, which stand in the project's pending list with the own
+checks' misses:
 
-* The data slew at SS reaches 327.4 ps against 320 ps on three
-  placement-repair buffers.
-* The ``clk_core`` port skew is 68.5 ps at SS, 64.9 ps at TT and 62.3 ps at FF
-  against 44.4 ps, on one port register (``u_deskew_wr0/write_lane[7]``).
+* The partition's LEF that the top was placed and routed with is that of the
+  partition's base routing; the partition's final routing differs, and
+  signoff finds 11 differences between the two LEFs' obstructions.
+* LVS finds one short between ``coef_resp_data[16]`` and ``net4807`` at
+  ``u_group1``'s pins, most likely for the same reason.
+* Flat timing reads hold -3.3 ps at FF inside ``u_group0`` (the partition
+  alone reads +6.2 ps).
+* The skew through the hierarchy is 110.6 ps at SS against 100 ps.
 
-On the r12 partition, the top's ECO database routed again whole missed
-setup by 19.7 ps, hold by 7.9 ps and data slew on 5 pins, and the third port
-skew attempt clocked ``u_deskew_wr0/write_lane[6]`` 68.4 ps before the mean
-at SS (a run of slack, electrical and clocks only). The partition's hand-off
-set of r12 has been built; the top's has not.
+Data slew (worst 292.3 ps at SS) and the ``clk_core`` port skew (18.5 ps at
+SS) now pass. The top is now built on the partition's final views, and the
+partition's ECO repairs hold to 20 ps; no run has yet measured either change.
+The partition's hand-off set of r12 has been built; the top's has not.

@@ -98,14 +98,19 @@ $(FLOW_GROUP_GDS): $(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/$(FLOW_GROU
 	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $< $@ --prefix rdch_group_
 
 # The partition views that the top's stages are built on
+# They are the views of the partition's final result (FLOW_GROUP_VARIANT), or
+# of its placement in CI (GROUP_ABSTRACT_FROM=place). Up to r13 the top was
+# built on the views of the partition's routed base result, so that it could
+# start while the partition's ECO stage ran. Since r12 that stage routes the
+# partition again whole, and the LEF's obstructions, written as drawn, changed
+# with it. In r13 signoff found 11 differences between the LEF that the top
+# was made with and the final one, and LVS a short between two nets at
+# u_group1's pins: coef_resp_data[16] (its output coef_resp_data[0]) and
+# net4807 (an input cfg_ko bit of u_group0 and u_group1). The top now waits
+# for the partition's final views.
 GROUP_ABSTRACT_FROM ?= final
-# The top runs from synthesis to GDS on the views of the partition's routed
-# base result, so that it starts while the partition's ECO stage and signoff
-# run. Its ECO stage then repairs against the views of the partition's final
-# result (FLOW_GROUP_VARIANT), which differ from these by the partition's few
-# ECO cells. CI builds both from the placed partition.
-FLOW_GROUP_BUILD_VIEWS = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),$(FLOW_GROUP_ABSTRACT),$(FLOW_BUILD)/rdch_group/abstract_route)
-FLOW_GROUP_BUILD_TARGET = $(if $(filter place,$(GROUP_ABSTRACT_FROM)),abstract-rdch_group,abstract-route-rdch_group)
+FLOW_GROUP_BUILD_VIEWS = $(FLOW_GROUP_ABSTRACT)
+FLOW_GROUP_BUILD_TARGET = abstract-rdch_group
 FLOW_GROUP_VIEW_FILES = $(addprefix $(1)/,rdch_group.lef rdch_group_ss.lib rdch_group_ff.lib)
 FLOW_RUN_rdch_top = RDCH_GROUP_VIEWS=$(FLOW_GROUP_BUILD_VIEWS) $(call FLOW_RUN,rdch_top)
 
@@ -119,9 +124,11 @@ $(eval $(call FLOW_LEVEL,rdch_top,$(FLOW_VIEW_FILES) $(call FLOW_GROUP_VIEW_FILE
 # written as in the base flow. The partition's ECO mends the few hold misses
 # that detailed routing leaves (1.0 ps at an input port in r09 and r11).
 # The top's ECO times the partitions by their final views.
-# The partition's ECO repairs hold to 10 ps: flat timing read hold inside a
-# partition up to 6.4 ps worse than the partition alone (r10: +4.8 ps flat
-# against +11.2 ps alone).
+# The partition's ECO repairs hold to 20 ps. Flat timing read hold inside a
+# partition up to 6.4 ps worse than the partition alone in r10 (+4.8 ps flat
+# against +11.2 ps alone), and 9.5 ps worse in r13 (-3.3 ps flat in u_group0,
+# answer_data[8], against +6.2 ps alone); the routing by the flow after the
+# ECO took 4.7 ps of its margin of 10 in r12.
 # The top's ECO first delays any core clock port register that the routed tree
 # clocks early (flow/rdch_top/eco_port_skew.tcl).
 FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(FLOW_DIR)/rdch_top/eco_port_skew.tcl \
@@ -129,7 +136,7 @@ FLOW_ECO_FILES_rdch_top = $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl $(FLOW_DIR
 FLOW_ECO_ARGS_rdch_top = RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
 	RDCH_ECO_CLOCK_TCL=$(FLOW_DIR)/rdch_top/eco_port_skew.tcl RDCH_ECO_REROUTE_PINS=0
 FLOW_ECO_DEPS_rdch_top = abstract-rdch_group
-FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10
+FLOW_ECO_ARGS_rdch_group = RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=20
 
 # A level whose ECO_ROUTE is flow has its ECO database routed by the flow's
 # own global and detailed routing (flow/eco.tcl says why) in the stage
@@ -182,16 +189,6 @@ abstract-rdch_group: $(GROUP_ABSTRACT_TARGET)
 	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	    RDCH_ABSTRACT_DB=$(GROUP_ABSTRACT_DB) \
 	    RDCH_ABSTRACT_SPEF=$(GROUP_ABSTRACT_SPEF) RDCH_ABSTRACT_DIR=$(FLOW_GROUP_ABSTRACT)
-
-# Views of the partition's routed base result, which the top's stages are
-# built on
-.PHONY: abstract-route-rdch_group
-abstract-route-rdch_group: final-rdch_group
-	@$(call FLOW_RUN,rdch_group) abstract_route final "$(FLOW_DIR)/write_abstract.tcl $(RDCH_ROOT)/constraints/rdch_group_func.sdc" \
-	    run RUN_SCRIPT=$(FLOW_DIR)/write_abstract.tcl RUN_LOG_NAME_STEM=abstract_route \
-	    RDCH_ABSTRACT_DB=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.odb \
-	    RDCH_ABSTRACT_SPEF=$(FLOW_BUILD)/rdch_group/results/asap7/rdch_group/base/6_final.spef \
-	    RDCH_ABSTRACT_DIR=$(FLOW_BUILD)/rdch_group/abstract_route
 
 # Run a script in a level's ORFS environment
 FLOW_ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_DIR)/$(1)/config.mk \

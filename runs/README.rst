@@ -22,6 +22,7 @@ r10   rdch_top     signoff    +32.1 ps     0          +0.7 ps  0        0       
 r11   both         flow       see r11      see r11    see r11  0        not run see r11
 r12   rdch_group   signoff    +25.2 ps     0          +6.2 ps  0        0       5,283 um2
 r12   rdch_top     ECO        -19.7 ps     see r12    -7.9 ps  0        not run see r12
+r13   rdch_top     signoff    +51.5 ps     0          +10.1 ps 0        0       see r13
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -41,3 +42,11 @@ router stopped on an untouched scan pin when it routed the partition's ECO on
 its routed database (r09, r11, r12) and the top's (r12). The partition passed
 signoff and its release bars; at the top, routing the whole database again
 undid the ECO's repair (a run of slack, electrical and clocks only).
+
+r13 routes the top's ECO on its routed database again, with only the changed
+cells' nets rerouted, and delays the early core clock port register on the
+routed parasitics. The top passed every signoff check but two: the
+partition's LEF differs from the one the top was made with, and LVS finds one
+short at a partition's pins, most likely for the same reason. The top was
+routed against the views of the partition's base routing, which the
+partition's ECO stage has routed again whole since r12.

@@ -9,7 +9,7 @@ aligned 256-bit rows for the sequence detector, keeps the forward and reverse
 coefficient sets, and holds the AXI4-Lite registers. It is implemented in
 ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![A 40 x 20 um window of rdch_top (r10): the bottom edge of a partition at the top, the top's own cell rows below it, and the corner of a deskew SRAM at the bottom right. Gate, active, M1 and M2 are drawn.](runs/images/r10_rdch_top_final.png)
+![A 40 x 20 um window of rdch_top (r13): the south edge of the partition u_group1 across the middle, with the top's own cell rows below it. Gate, active, M1 and M2 are drawn.](runs/images/r13_rdch_top_final.png)
 
 The design is **not signed off**. Release 1.0 has not been made, since its
 bars need every check closed at both levels from one clean `make signoff`.
@@ -22,6 +22,7 @@ bars need every check closed at both levels from one clean `make signoff`.
 | both levels, rebuilt from an empty `build/` | r11 | 19fe3fc | no signoff run | the partition's ECO stage stops with DRT-1231 on scan inputs it did not change and was still routing; the top's ECO stage and both signoff runs did not run |
 | rdch_group, ECO routed by the flow | r12 | 96b96aa | SIGNOFF PASS, and PASS with `--release` | none |
 | rdch_top, ECO routed by the flow | r12 | 96b96aa | SIGNOFF FAIL in a run of slack, electrical and clocks only | routing the whole top again undid the ECO's repair: setup -19.7 ps, hold -7.9 ps, slew 358.9 ps on 5 pins; port skew 68.4 ps early on `u_deskew_wr0/write_lane[6]` |
+| rdch_top, ECO routed on its routed database, on the r12 partition | r13 | 06d95f0 | SIGNOFF FAIL (27 passed) | the partition's LEF differs from the one the top was made with; one LVS short at `u_group1`'s pins; own checks: flat-timing hold -3.3 ps at FF inside `u_group0`, hierarchy skew 110.6 ps |
 
 r10 is the top after the review finding DR19: the velocity estimator's input
 rank takes the partitions' words at the mean clock arrival, no offset is
@@ -41,11 +42,19 @@ in its second pass, when it routed the partition's ECO on its routed database
 (r09, r11 and r12) and the top's (r12; the top's of r10 had routed clean). The
 partition so rebuilt passes `signoff` whole and its release bars. At the
 top, routing the whole ECO database again undid the ECO's repair (setup at
--19.7 ps, hold at -7.9 ps), and the third port skew attempt overshot (68.4
-ps early), so the top's last whole signoff figures remain r10's, and release 1.0
-is not made.
-`make signoff` has not yet run end to end in one go. `signoff/pending` is
-empty, since no run since r10 has measured the top.
+-19.7 ps, hold at -7.9 ps).
+
+r13 routes the top's ECO on its routed database again, rerouting only the
+changed cells' nets, and delays the core clock port register that the routed
+tree clocks early. Timing, clocks (port skew 18.5 ps, from 65.9), data slew,
+IR, routing and DRC pass at the top; it misses on the partition's LEF, since
+the top was routed against the views of the partition's base routing and the
+partition's ECO stage routes it again whole, and on one LVS short at a
+partition's pins, most likely for the same reason. The top is now built on
+the partition's final views, and the partition's ECO repairs hold to 20 ps;
+neither change has run to a verdict yet.
+`make signoff` has not yet run end to end in one go. `signoff/pending` lists
+r13's four misses.
 
 RTL freeze stands (commit 0f7017a). The only RTL change since, in
 `rdch_velocity`, answers DR19 and is named in its commit.
@@ -54,33 +63,35 @@ RTL freeze stands (commit 0f7017a). The only RTL change since, in
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
 unless the row says otherwise. The partition's figures are r12's, its latest
-signed-off database; the top's are r10's, which was built on the r06
-partition (r06's figures are in its record).
+signed-off database; the top's are r13's, on the r12 partition, from a run
+that failed on the partition's LEF and one LVS short (r10's are in its
+record).
 
-| target (from the specification) | limit | partition (r12) | top (r10) |
+| target (from the specification) | limit | partition (r12) | top (r13) |
 |---|---|---|---|
-| setup at SS, func and shift | 0 | +25.2 ps, +2,718 ps | +32.1 ps, +3,266 ps |
+| setup at SS, func and shift | 0 | +25.2 ps, +2,718 ps | +51.5 ps, +3,243 ps |
 | setup TNS at SS | 0 | 0 | 0 |
-| hold at FF, func and shift | 0 | +6.2 ps | +0.7 ps (both modes) |
-| flat timing across the hierarchy (own check) | no violation | | setup +27.4 ps at SS; hold +27.0 ps at SS, +4.8 ps at FF (func), +9.1 ps at FF (shift) |
+| hold at FF, func and shift | 0 | +6.2 ps | +10.1 ps (both modes) |
+| flat timing across the hierarchy (own check) | no violation | | setup +22.9 ps at SS; hold +19.9 ps at SS and **-3.3 ps at FF** inside `u_group0` (func), +10.1 ps at FF (shift) |
 | sustained per-track sample rate | at least 135 MS/s | | 135.01 MS/s (bench `workload`) |
 | coverage of lines and branches | 90% each | 99.3%, 96.2% | 99.1%, 96.7% |
 | mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 29, 20 | 29, 18 (with 1 proved equivalent) |
 | per-track timing loop, velocity loop | 18, 10 cycles | 17 cycles | 6 cycles, by stage count |
 | die | locked outline | 137.16 x 68.58 um (9,406 um2) | 586.87 x 151.2 um (88,734.7 um2) |
-| own logic | 26,000 and 14,000 cells planned | 35,567 cells | 33,254 cells (synthesis of the r10 RTL) |
+| own logic | 26,000 and 14,000 cells planned | 35,567 cells | 33,254 cells (synthesis) |
 | SLVT share of cells | at most 32% | 19.0% | 21.7% |
-| hold buffers | under 8% of cell area | 2.77% | 4.97% |
-| clk_core insertion, from the partition pin | 350 ps | 238.5 ps at SS | 282.1 ps in flat timing at SS, on the r06 partition |
-| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 497.5 ps and 90.1 ps at SS (flat timing; r08 531.2 and 93.9) |
-| skew in a partition | 80 ps | 21.7 ps | 31.7 ps in flat timing at SS |
+| hold buffers | under 8% of cell area | 2.77% | 5.02% |
+| clk_core insertion, from the partition pin | 350 ps | 238.5 ps at SS | 289.4 ps in flat timing at SS |
+| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 515.7 ps and **110.6 ps** at SS (flat timing; r10 497.5 and 90.1) |
+| skew in a partition | 80 ps | 21.7 ps | 21.7 ps in flat timing at SS |
 | scheduled offsets | within 120 ps, 20 ps of target, none at a partition pin | | none scheduled |
-| clock slew at TT | 60 ps | 21.7 ps | 46.9 ps (r08 74.5) |
-| port skew | 44.4 ps | 15.0 ps | 68.5 ps on `u_deskew_wr0/write_lane[7]` (r08 54.9) |
-| slew at data pins | Liberty's 320 ps | clean | 327.4 ps on 3 pins at SS |
-| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.57% / 0.59% | 0.91% / 0.90%; sum 1.50% / 1.53% |
-| DRC, LVS, routing | none | clean | clean in the rule classes that signoff judges; LVS and routing clean |
-| scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 |
+| clock slew at TT | 60 ps | 21.7 ps | 42.0 ps |
+| port skew | 44.4 ps (clk_core), 80 ps (fmt_clk) | 15.0 ps | 18.5 ps (clk_core), 30.4 ps (fmt_clk) |
+| slew at data pins | Liberty's 320 ps | clean | clean (worst 292.3 ps at SS) |
+| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.57% / 0.59% | 0.91% / 0.90%; sum 1.48% / 1.49% (own check) |
+| DRC, LVS, routing | none | clean | DRC and routing clean; **LVS: 1 short** at `u_group1`'s pins |
+| partition views | the layout's LEF is the partition's | | **11 differences** (obstructions), the top was made with the base routing's LEF |
+| scan shift through every chain (own check) | every chain | 5 of 5 | r10: 24 of 24 |
 
 ## Using the repository
 
@@ -88,7 +99,7 @@ partition (r06's figures are in its record).
 |---|---|
 | `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the mutant proofs, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
 | `make mutant-proofs` | equivalence proofs, each beside a control that must fail, of the mutants of `signoff`'s draws that no bench run can catch: top 13, 91 and 95, and partition 29 (`tests/mutant_proofs/prove.py`) |
-| `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. Once the partition is routed, its ECO stage and final views go beside the top's flow, which is built on the partition's routed views; the top's ECO stage repairs against the final views beside the partition's signoff run; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
+| `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. The partition goes through its ECO stage and final views first; the top is built on those views, beside the partition's signoff run; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
 | `make release` | `signoff --release` on both levels after `make signoff`, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record that `make signoff` wrote |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
 | `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: at the top, delay buffers first at any core clock port register that the routed tree clocks more than 10 ps before the mean; then slew, setup and hold repair on the extracted parasitics, and new and resized cells legalized with a free site on each side. At the top, only the changed cells' nets are routed again, on the routed database, so the clock tree keeps its wires; the partition is routed again whole by the flow's own global and detailed routing (stage `eco_route`), since routing on its routed database stopped on an untouched pin in r09, r11 and r12. Then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |

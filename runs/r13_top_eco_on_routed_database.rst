@@ -160,6 +160,26 @@ Own checks (``make own-checks-flow``, beside the signoff run):
 Both misses went to ``signoff/pending`` by the checks themselves, and the two
 signoff misses by hand, with their cause.
 
+Hand-off and skew schedule from this database
+---------------------------------------------
+
+The top is not signed off, so these come from its best routed database, this
+one, with the partition of r12:
+
+- ``make handoff`` (2 jobs) built both levels' 13 views and manifests in 46 s
+  (``rdch_group``) and 326 s (``rdch_top``): GDS, LEF, Liberty at SS, TT and
+  FF each from a session with one corner, the netlists for timing and for
+  LVS, SPEF, both modes' SDC as committed and resolved, and the skew
+  schedule. The top's manifest names its signoff verdict, FAIL, and the
+  checkout's commit (a944bbf), which differs from the commit that built the
+  database (06d95f0) only in records, ``Makefile`` and ``flow/flow.mk``.
+- ``make skew-schedule-doc RUN=r13`` wrote ``doc/skew_schedule.rst``: no
+  offset is scheduled; the unscheduled ``clk_core`` register farthest from
+  the mean is 58.3 ps away at SS; the paths that the specification names for
+  offsets have setup slack from +31.4 ps (into the phase accumulator) to
+  +170.6 ps at SS and hold slack from +10.1 ps to +45.2 ps at FF, without
+  one.
+
 Changes after the run (not yet run)
 -----------------------------------
 

@@ -138,5 +138,6 @@ installs the Debian packages it needs and checks for the rest.
 - `doc/interface.rst`: ports, registers, where requests meet, and resets
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/integration.rst`: the hand-off views, clocks, modes, power, resets and known limitations, for chip integration
+- `doc/skew_schedule.rst`: the skew schedule (no offset) and the slack of the paths named for offsets, generated from a run's flat timing (r13, not signed off)
 - `runs/`: the run table and a record of each run that decided something
 - `signoff/pending`: every open item with its figure, when there is one (none is open in the checks that CI runs)

@@ -156,6 +156,11 @@ Own checks (``make own-checks-flow``, beside the signoff run):
   registers at FF. FAIL.
 - skew schedule: no offsets, 475 top registers at partition pins, PASS.
 - SLVT 21.7%, hold buffers 5.02% of cell area, utilization 54.6%: PASS.
+- IR sum with the r12 partition: 1.48% on ``VDD`` and 1.49% on ``VSS``
+  (limit 3%): PASS.
+- scan shift (``make scan-shift-rdch_top``, Icarus on the final netlists,
+  70 minutes): 24 of 24 chains, 25,049 scan flops in chains and none outside:
+  PASS.
 
 Both misses went to ``signoff/pending`` by the checks themselves, and the two
 signoff misses by hand, with their cause.

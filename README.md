@@ -91,7 +91,7 @@ record).
 | static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.57% / 0.59% | 0.91% / 0.90%; sum 1.48% / 1.49% (own check) |
 | DRC, LVS, routing | none | clean | DRC and routing clean; **LVS: 1 short** at `u_group1`'s pins |
 | partition views | the layout's LEF is the partition's | | **11 differences** (obstructions), the top was made with the base routing's LEF |
-| scan shift through every chain (own check) | every chain | 5 of 5 | r10: 24 of 24 |
+| scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 (25,049 flops) |
 
 ## Using the repository
 

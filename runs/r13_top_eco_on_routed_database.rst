@@ -159,7 +159,7 @@ Own checks (``make own-checks-flow``, beside the signoff run):
 - IR sum with the r12 partition: 1.48% on ``VDD`` and 1.49% on ``VSS``
   (limit 3%): PASS.
 - scan shift (``make scan-shift-rdch_top``, Icarus on the final netlists,
-  70 minutes): 24 of 24 chains, 25,049 scan flops in chains and none outside:
+  40 minutes): 24 of 24 chains, 25,049 scan flops in chains and none outside:
   PASS.
 
 Both misses went to ``signoff/pending`` by the checks themselves, and the two

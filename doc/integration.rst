@@ -359,5 +359,9 @@ checks' misses:
 
 Data slew (worst 292.3 ps at SS) and the ``clk_core`` port skew (18.5 ps at
 SS) now pass. The top is now built on the partition's final views, and the
-partition's ECO repairs hold to 20 ps; no run has yet measured either change.
+partition's ECO repairs hold to 20 ps. Run r14 rebuilt the partition so: its
+signoff passed with hold +17.6 ps at FF, setup +25.6 ps at SS, IR drop 0.59%
+and 0.61%, 23.97 mW on the workload and 6.23% of its cell area in hold
+buffers. The tables above keep r12's partition figures until the top on the
+new views has been measured.
 The partition's hand-off set of r12 has been built; the top's has not.

@@ -23,6 +23,7 @@ r11   both         flow       see r11      see r11    see r11  0        not run 
 r12   rdch_group   signoff    +25.2 ps     0          +6.2 ps  0        0       5,283 um2
 r12   rdch_top     ECO        -19.7 ps     see r12    -7.9 ps  0        not run see r12
 r13   rdch_top     signoff    +51.5 ps     0          +10.1 ps 0        0       see r13
+r14   rdch_group   signoff    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -50,3 +51,8 @@ partition's LEF differs from the one the top was made with, and LVS finds one
 short at a partition's pins, most likely for the same reason. The top was
 routed against the views of the partition's base routing, which the
 partition's ECO stage has routed again whole since r12.
+
+r14 runs the partition's ECO with a hold margin of 20 ps, for the hold that
+flat timing loses inside a partition, and starts the top on the partition's
+final views. The partition passed signoff; the top was in detailed routing
+when the session ended.

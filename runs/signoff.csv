@@ -2,19 +2,19 @@ name,figure,value
 rdch_group,bench_cycles,21074
 rdch_group,bench_track_msps,135.007
 rdch_group,bench_traffic_end_ns,13022
-rdch_group,cell_area_um2,5283.22
+rdch_group,cell_area_um2,5477.72
 rdch_group,core_area_um2,9112.5
 rdch_group,die_area_um2,9406.43
 rdch_group,excepted_endpoints,328
 rdch_group,exceptions,16
-rdch_group,hold_slack_ns,0.006222
+rdch_group,hold_slack_ns,0.017568
 rdch_group,max_delays_ns,13.2959
 rdch_group,period_ns,0.8889
-rdch_group,power_mw,23.4817
-rdch_group,setup_slack_ns,0.025214
+rdch_group,power_mw,23.9693
+rdch_group,setup_slack_ns,0.025624
 rdch_group,synth_cells,35567
 rdch_group,timed_endpoints,20014
-rdch_group,wire_length_um,125294
+rdch_group,wire_length_um,127525
 rdch_top,bench_cycles,21074
 rdch_top,bench_track_msps,135.007
 rdch_top,bench_traffic_end_ns,13022

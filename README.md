@@ -22,6 +22,7 @@ bars need every check closed at both levels from one clean `make signoff`.
 | both levels, rebuilt from an empty `build/` | r11 | 19fe3fc | no signoff run | the partition's ECO stage stops with DRT-1231 on scan inputs it did not change and was still routing; the top's ECO stage and both signoff runs did not run |
 | rdch_group, ECO routed by the flow | r12 | 96b96aa | SIGNOFF PASS, and PASS with `--release` | none |
 | rdch_top, ECO routed by the flow | r12 | 96b96aa | SIGNOFF FAIL in a run of slack, electrical and clocks only | routing the whole top again undid the ECO's repair: setup -19.7 ps, hold -7.9 ps, slew 358.9 ps on 5 pins; port skew 68.4 ps early on `u_deskew_wr0/write_lane[6]` |
+| rdch_group, ECO hold margin 20 ps | r14 | a944bbf | SIGNOFF PASS | none; the top on its views had not finished routing |
 | rdch_top, ECO routed on its routed database, on the r12 partition | r13 | 06d95f0 | SIGNOFF FAIL (27 passed) | the partition's LEF differs from the one the top was made with; one LVS short at `u_group1`'s pins; own checks: flat-timing hold -3.3 ps at FF inside `u_group0`, hierarchy skew 110.6 ps |
 
 r10 is the top after the review finding DR19: the velocity estimator's input
@@ -52,7 +53,9 @@ the top was routed against the views of the partition's base routing and the
 partition's ECO stage routes it again whole, and on one LVS short at a
 partition's pins, most likely for the same reason. The top is now built on
 the partition's final views, and the partition's ECO repairs hold to 20 ps;
-neither change has run to a verdict yet.
+r14 ran both: the partition passed signoff with hold +17.6 ps at FF, and the
+top, rebuilt on its final views, was in detailed routing when the session
+ended.
 `make signoff` has not yet run end to end in one go. `signoff/pending` lists
 r13's four misses.
 
@@ -62,16 +65,16 @@ RTL freeze stands (commit 0f7017a). The only RTL change since, in
 ## Targets and results
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
-unless the row says otherwise. The partition's figures are r12's, its latest
-signed-off database; the top's are r13's, on the r12 partition, from a run
+unless the row says otherwise. The partition's figures are r14's, its latest
+signed-off database (r12's are in its record); the top's are r13's, on the r12 partition, from a run
 that failed on the partition's LEF and one LVS short (r10's are in its
 record).
 
-| target (from the specification) | limit | partition (r12) | top (r13) |
+| target (from the specification) | limit | partition (r14) | top (r13) |
 |---|---|---|---|
-| setup at SS, func and shift | 0 | +25.2 ps, +2,718 ps | +51.5 ps, +3,243 ps |
+| setup at SS, func and shift | 0 | +25.6 ps, +2,740 ps | +51.5 ps, +3,243 ps |
 | setup TNS at SS | 0 | 0 | 0 |
-| hold at FF, func and shift | 0 | +6.2 ps | +10.1 ps (both modes) |
+| hold at FF, func and shift | 0 | +17.6 ps | +10.1 ps (both modes) |
 | flat timing across the hierarchy (own check) | no violation | | setup +22.9 ps at SS; hold +19.9 ps at SS and **-3.3 ps at FF** inside `u_group0` (func), +10.1 ps at FF (shift) |
 | sustained per-track sample rate | at least 135 MS/s | | 135.01 MS/s (bench `workload`) |
 | coverage of lines and branches | 90% each | 99.3%, 96.2% | 99.1%, 96.7% |
@@ -79,16 +82,16 @@ record).
 | per-track timing loop, velocity loop | 18, 10 cycles | 17 cycles | 6 cycles, by stage count |
 | die | locked outline | 137.16 x 68.58 um (9,406 um2) | 586.87 x 151.2 um (88,734.7 um2) |
 | own logic | 26,000 and 14,000 cells planned | 35,567 cells | 33,254 cells (synthesis) |
-| SLVT share of cells | at most 32% | 19.0% | 21.7% |
-| hold buffers | under 8% of cell area | 2.77% | 5.02% |
-| clk_core insertion, from the partition pin | 350 ps | 238.5 ps at SS | 289.4 ps in flat timing at SS |
+| SLVT share of cells | at most 32% | 17.7% | 21.7% |
+| hold buffers | under 8% of cell area | 6.23% | 5.02% |
+| clk_core insertion, from the partition pin | 350 ps | 238.8 ps at SS | 289.4 ps in flat timing at SS |
 | insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 515.7 ps and **110.6 ps** at SS (flat timing; r10 497.5 and 90.1) |
-| skew in a partition | 80 ps | 21.7 ps | 21.7 ps in flat timing at SS |
+| skew in a partition | 80 ps | 21.9 ps | 21.7 ps in flat timing at SS |
 | scheduled offsets | within 120 ps, 20 ps of target, none at a partition pin | | none scheduled |
-| clock slew at TT | 60 ps | 21.7 ps | 42.0 ps |
+| clock slew at TT | 60 ps | 22.4 ps | 42.0 ps |
 | port skew | 44.4 ps (clk_core), 80 ps (fmt_clk) | 15.0 ps | 18.5 ps (clk_core), 30.4 ps (fmt_clk) |
 | slew at data pins | Liberty's 320 ps | clean | clean (worst 292.3 ps at SS) |
-| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.57% / 0.59% | 0.91% / 0.90%; sum 1.48% / 1.49% (own check) |
+| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.59% / 0.61% | 0.91% / 0.90%; sum with the r12 partition 1.48% / 1.49% (own check) |
 | DRC, LVS, routing | none | clean | DRC and routing clean; **LVS: 1 short** at `u_group1`'s pins |
 | partition views | the layout's LEF is the partition's | | **11 differences** (obstructions), the top was made with the base routing's LEF |
 | scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 (25,049 flops) |

@@ -60,9 +60,10 @@ The top on the new views
 ------------------------
 
 From ``build/make_signoff_r14.log``: synthesis, floorplan, placement and
-clock tree (947 s) ran from 03:02 UTC, and global routing had started at
-03:40; the session's stop ended the run in detailed routing. The stages that
-finished are kept in the build folder and skip themselves in the next run.
+clock tree (947 s) ran from 03:02 UTC; global routing with its repair took
+370 s and left no overflow; detailed routing started at 03:48, and the
+session's stop ended the run there. The stages that finished are kept in the
+build folder and skip themselves in the next run.
 
 Picture: a 12 x 6 um window of the partition's south edge at x 60 to 72 um,
 y 0 to 6 um, on the new final GDS (``runs/images/r14_rdch_group_final.png``).

@@ -18,10 +18,48 @@ proc pin_arrival {pin} {
 }
 
 set partition_pins {u_group0/clk_core u_group1/clk_core u_group2/clk_core u_group3/clk_core}
+
+# Give each partition's clock pin a buffer of its own beside it
+# The tree left the outer partitions' pins on a wire buffer 150 um away, with
+# 217 ps of slew at the pin at SS (26 ps behind a buffer at the pin), and the
+# slow edge put those partitions' registers 30 to 35 ps later than the middle
+# ones' in flat timing. A buffer beside each pin, and a repeater every 100 um
+# back towards the driver, give every pin the same edge (25 to 28 ps at SS on
+# r14's tree, with the pins within 4 ps of each other).
+proc pin_driver {pin} {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    return [[[$iterm getNet] getFirstOutput] getInst]
+}
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set pin_mean 0.0
 foreach pin $partition_pins {
     set pin_mean [expr {$pin_mean + [pin_arrival $pin] / 4.0}]
 }
+foreach pin $partition_pins {
+    set iterm [[ord::get_db_block] findITerm $pin]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [[pin_driver $pin] getLocation] driver_x driver_y
+    set length [expr {double(abs($driver_x - $pin_x) + abs($driver_y - $pin_y)) / $dbu}]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
+        -buffer_name clkbuf_partition_pin -net_name clk_partition_pin
+    set repeaters [expr {int($length / 100.0)}]
+    for {set step 1} {$step <= $repeaters} {incr step} {
+        set fraction [expr {double($step) / ($repeaters + 1)}]
+        set x [expr {($pin_x + ($driver_x - $pin_x) * $fraction) / $dbu}]
+        set y [expr {($pin_y + ($driver_y - $pin_y) * $fraction) / $dbu}]
+        set load "[[pin_driver $pin] getName]/A"
+        for {set hop 1} {$hop < $step} {incr hop} {
+            set feed [[[ord::get_db_block] findITerm $load] getNet]
+            set load "[[[$feed getFirstOutput] getInst] getName]/A"
+        }
+        insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins $load] \
+            -location [list $x $y] -buffer_name clkbuf_partition_wire -net_name clk_partition_wire
+    }
+    estimate_parasitics -placement
+    puts [format "%s: driver %.1f um away, a pin buffer and %d repeaters, slew %.1f ps at SS" $pin $length \
+        $repeaters [get_property [get_pins $pin] slew_max_rise]]
+}
+
 set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arrival $pin}]]
 foreach pin $partition_pins {
     set delays 0
@@ -37,7 +75,7 @@ foreach pin $partition_pins {
 
 # Delay the register tree by as much
 # The tree builder balanced the top's registers against the partitions' pins
-# as they were. Flat timing reads the partitions' own insertion about 24 ps
+# as they were, before the pin buffers and the delay buffers. Flat timing reads the partitions' own insertion about 24 ps
 # above their timing views' (r08), so the top's registers stay that much
 # before the partitions' registers, while signoff, which reads the views, sees
 # them at the mean.

@@ -4,8 +4,9 @@ HANDOFF_OUT ?= build/handoff
 HANDOFF_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/eco
 HANDOFF_TOP_RESULTS ?= build/flow/rdch_top/results/asap7/rdch_top/eco
 HANDOFF_GROUP_VIEWS ?= build/flow/rdch_group/abstract
-HANDOFF_GROUP_REPORT ?= build/signoff/rdch_group/report.json
-HANDOFF_TOP_REPORT ?= build/signoff/rdch_top/report.json
+# Each level is handed off with the report of its release run (make release)
+HANDOFF_GROUP_REPORT ?= build/signoff/release_rdch_group/report.json
+HANDOFF_TOP_REPORT ?= build/signoff/release_rdch_top/report.json
 HANDOFF_JOBS ?= 2
 HANDOFF_PYTHON = $(or $(PYTHON),python3)
 

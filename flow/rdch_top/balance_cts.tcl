@@ -61,13 +61,18 @@ foreach pin $partition_pins {
 }
 
 set pin_latest [tcl::mathfunc::max {*}[lmap pin $partition_pins {pin_arrival $pin}]]
+# A buffer is added only while the gap exceeds half the last one's delay, so
+# that the pin does not overshoot the latest one by more than it trails it.
 foreach pin $partition_pins {
     set delays 0
-    while {$pin_latest - [pin_arrival $pin] > 10.0 && $delays < 6} {
+    set step 20.0
+    while {$pin_latest - [pin_arrival $pin] > max(10.0, $step / 2.0) && $delays < 6} {
+        set before [pin_arrival $pin]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pin] \
             -buffer_name clkbuf_partition -net_name clk_partition
         incr delays
         estimate_parasitics -placement
+        set step [expr {[pin_arrival $pin] - $before}]
     }
     puts [format "%s: %d delay buffers, %.1f ps before the latest pin at SS" $pin $delays \
         [expr {$pin_latest - [pin_arrival $pin]}]]

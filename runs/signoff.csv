@@ -18,16 +18,16 @@ rdch_group,wire_length_um,127525
 rdch_top,bench_cycles,21074
 rdch_top,bench_track_msps,135.007
 rdch_top,bench_traffic_end_ns,13022
-rdch_top,cell_area_um2,4876.49
+rdch_top,cell_area_um2,4865.07
 rdch_top,core_area_um2,87712.1
 rdch_top,die_area_um2,88734.7
 rdch_top,excepted_endpoints,184
 rdch_top,exceptions,22
-rdch_top,hold_slack_ns,0.010136
+rdch_top,hold_slack_ns,0.009323
 rdch_top,max_delays_ns,16.6737
 rdch_top,period_ns,0.8889
-rdch_top,power_mw,140.949
-rdch_top,setup_slack_ns,0.051493
+rdch_top,power_mw,142.891
+rdch_top,setup_slack_ns,0.061326
 rdch_top,synth_cells,33254
 rdch_top,timed_endpoints,25436
-rdch_top,wire_length_um,336349
+rdch_top,wire_length_um,335832

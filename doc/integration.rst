@@ -7,12 +7,10 @@ SRAM. You instantiate it alone and connect the ports listed in the interface
 document. The die is 586.87 by 151.2 um in ASAP7, with signals routed to M7 and
 power on M8 and M9.
 
-The block is not signed off yet (see Open items). The partition's figures
-below come from run r12, which passed signoff and its release bars; the top's
-come from run r10, which was built on the signed-off partition of run r06,
-unless a table names run r13, the top on the r12 partition, whose signoff run
-failed on the partition's LEF and one LVS short. Each table names its run,
-and the release run will replace them.
+Release 1.0 (commit 829f595, run r15) passed signoff and its release bars
+at both levels. Each table names the run whose figures it gives; where a
+table names an earlier run, its figures were not measured again in r15. The
+r15 figures are in the run's record and the README's table of targets.
 Every figure that involves the deskew SRAMs rests on their abstract views and
 is an estimate.
 
@@ -343,25 +341,13 @@ reference model.
 Open items
 ----------
 
-The partition passed signoff whole and its release bars in r12. The top has
-not passed. Its latest signoff run (r13, on the r12 partition) passed every
-check but two, which stand in the project's pending list with the own
-checks' misses:
+None of the specification's targets is open at either level (r15): both
+levels pass ``signoff`` with ``--release``, and flat timing (hold +9.3 ps at
+FF), the hierarchy skew (86.4 ps at SS, limit 100) and the other own checks
+pass. What remains is listed under Known limitations, and:
 
-* The partition's LEF that the top was placed and routed with is that of the
-  partition's base routing; the partition's final routing differs, and
-  signoff finds 11 differences between the two LEFs' obstructions.
-* LVS finds one short between ``coef_resp_data[16]`` and ``net4807`` at
-  ``u_group1``'s pins, most likely for the same reason.
-* Flat timing reads hold -3.3 ps at FF inside ``u_group0`` (the partition
-  alone reads +6.2 ps).
-* The skew through the hierarchy is 110.6 ps at SS against 100 ps.
-
-Data slew (worst 292.3 ps at SS) and the ``clk_core`` port skew (18.5 ps at
-SS) now pass. The top is now built on the partition's final views, and the
-partition's ECO repairs hold to 20 ps. Run r14 rebuilt the partition so: its
-signoff passed with hold +17.6 ps at FF, setup +25.6 ps at SS, IR drop 0.59%
-and 0.61%, 23.97 mW on the workload and 6.23% of its cell area in hold
-buffers. The tables above keep r12's partition figures until the top on the
-new views has been measured.
-The partition's hand-off set of r12 has been built; the top's has not.
+* The partition clock pins still spread after routing: at TT, 209.2, 172.6,
+  167.1 and 200.7 ps for ``u_group0`` to ``u_group3``, the outer ones later,
+  against 12.2 ps on placement parasitics at SS.
+* Several tables above give figures of earlier runs (r10, r12, r13), named
+  in each; they were not measured again on the release databases.

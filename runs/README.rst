@@ -24,6 +24,7 @@ r12   rdch_group   signoff    +25.2 ps     0          +6.2 ps  0        0       
 r12   rdch_top     ECO        -19.7 ps     see r12    -7.9 ps  0        not run see r12
 r13   rdch_top     signoff    +51.5 ps     0          +10.1 ps 0        0       see r13
 r14   rdch_group   signoff    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
+r15   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       see r15
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -56,3 +57,7 @@ r14 runs the partition's ECO with a hold margin of 20 ps, for the hold that
 flat timing loses inside a partition, and starts the top on the partition's
 final views. The partition passed signoff; the top was in detailed routing
 when the session ended.
+
+r15 gives each partition clock pin at the top a buffer of its own, rebuilds
+the top on the partition's final views, and is release 1.0: both levels pass
+signoff with ``--record`` and with ``--release``, and every own check passes.

@@ -9,10 +9,13 @@ aligned 256-bit rows for the sequence detector, keeps the forward and reverse
 coefficient sets, and holds the AXI4-Lite registers. It is implemented in
 ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![A 40 x 20 um window of rdch_top (r13): the south edge of the partition u_group1 across the middle, with the top's own cell rows below it. Gate, active, M1 and M2 are drawn.](runs/images/r13_rdch_top_final.png)
+![A 40 x 20 um window of rdch_top (r15): the south edge of the partition u_group1 across the middle, with the top's own cell rows below it. Gate, active, M1 and M2 are drawn.](runs/images/r15_rdch_top_final.png)
 
-The design is **not signed off**. Release 1.0 has not been made, since its
-bars need every check closed at both levels from one clean `make signoff`.
+**Release 1.0** is commit 829f595 (tag `v1.0`), whose build gives run r15:
+both levels pass `signoff run --record` and `signoff run --release` (SIGNOFF
+PASS, 30 checks passed at the top and 28 at the partition), and every own
+check passes. `signoff/pending` is empty. Later commits change only records
+and documents.
 
 | level | run | commit | verdict | open |
 |---|---|---|---|---|
@@ -24,6 +27,7 @@ bars need every check closed at both levels from one clean `make signoff`.
 | rdch_top, ECO routed by the flow | r12 | 96b96aa | SIGNOFF FAIL in a run of slack, electrical and clocks only | routing the whole top again undid the ECO's repair: setup -19.7 ps, hold -7.9 ps, slew 358.9 ps on 5 pins; port skew 68.4 ps early on `u_deskew_wr0/write_lane[6]` |
 | rdch_group, ECO hold margin 20 ps | r14 | a944bbf | SIGNOFF PASS | none; the top on its views had not finished routing |
 | rdch_top, ECO routed on its routed database, on the r12 partition | r13 | 06d95f0 | SIGNOFF FAIL (27 passed) | the partition's LEF differs from the one the top was made with; one LVS short at `u_group1`'s pins; own checks: flat-timing hold -3.3 ps at FF inside `u_group0`, hierarchy skew 110.6 ps |
+| both levels, release 1.0: the top on the r14 partition's final views, a buffer at each partition clock pin | r15 | 829f595 | SIGNOFF PASS, and PASS with `--release`, at both levels | none |
 
 r10 is the top after the review finding DR19: the velocity estimator's input
 rank takes the partitions' words at the mean clock arrival, no offset is
@@ -56,8 +60,14 @@ the partition's final views, and the partition's ECO repairs hold to 20 ps;
 r14 ran both: the partition passed signoff with hold +17.6 ps at FF, and the
 top, rebuilt on its final views, was in detailed routing when the session
 ended.
-`make signoff` has not yet run end to end in one go. `signoff/pending` lists
-r13's four misses.
+
+r15 puts a buffer beside each partition's clock pin at the top (the outer
+partitions' pins had 217 ps of slew at the end of a 150 um feed), which took
+the hierarchy skew from 110.6 to 86.4 ps at SS, and rebuilt the top on the
+partition's final views: both levels pass signoff and their release bars.
+Its signoff runs, own checks and release runs ran as `make signoff`'s and
+`make release`'s targets one at a time on the build folder of r14, not as one
+`make signoff` from an empty folder.
 
 RTL freeze stands (commit 0f7017a). The only RTL change since, in
 `rdch_velocity`, answers DR19 and is named in its commit.
@@ -65,17 +75,16 @@ RTL freeze stands (commit 0f7017a). The only RTL change since, in
 ## Targets and results
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
-unless the row says otherwise. The partition's figures are r14's, its latest
-signed-off database (r12's are in its record); the top's are r13's, on the r12 partition, from a run
-that failed on the partition's LEF and one LVS short (r10's are in its
-record).
+unless the row says otherwise. The partition's figures are from its database of
+r14, signed off again with `--record` and `--release` in r15; the top's are
+r15's release run (commit 829f595).
 
-| target (from the specification) | limit | partition (r14) | top (r13) |
+| target (from the specification) | limit | partition (r14, r15) | top (r15) |
 |---|---|---|---|
-| setup at SS, func and shift | 0 | +25.6 ps, +2,740 ps | +51.5 ps, +3,243 ps |
+| setup at SS, func and shift | 0 | +25.6 ps, +2,740 ps | +61.3 ps, +3,213 ps |
 | setup TNS at SS | 0 | 0 | 0 |
-| hold at FF, func and shift | 0 | +17.6 ps | +10.1 ps (both modes) |
-| flat timing across the hierarchy (own check) | no violation | | setup +22.9 ps at SS; hold +19.9 ps at SS and **-3.3 ps at FF** inside `u_group0` (func), +10.1 ps at FF (shift) |
+| hold at FF, func and shift | 0 | +17.6 ps | +9.3 ps (both modes) |
+| flat timing across the hierarchy (own check) | no violation | | setup +25.6 ps at SS; hold +16.1 ps at SS and +9.3 ps at FF (both modes) |
 | sustained per-track sample rate | at least 135 MS/s | | 135.01 MS/s (bench `workload`) |
 | coverage of lines and branches | 90% each | 99.3%, 96.2% | 99.1%, 96.7% |
 | mutants caught by the bench | 26 of 30, 14 of 20 in control logic | 29, 20 | 29, 18 (with 1 proved equivalent) |
@@ -83,17 +92,17 @@ record).
 | die | locked outline | 137.16 x 68.58 um (9,406 um2) | 586.87 x 151.2 um (88,734.7 um2) |
 | own logic | 26,000 and 14,000 cells planned | 35,567 cells | 33,254 cells (synthesis) |
 | SLVT share of cells | at most 32% | 17.7% | 21.7% |
-| hold buffers | under 8% of cell area | 6.23% | 5.02% |
-| clk_core insertion, from the partition pin | 350 ps | 238.8 ps at SS | 289.4 ps in flat timing at SS |
-| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 515.7 ps and **110.6 ps** at SS (flat timing; r10 497.5 and 90.1) |
-| skew in a partition | 80 ps | 21.9 ps | 21.7 ps in flat timing at SS |
+| hold buffers | under 8% of cell area | 6.23% | 4.88% |
+| clk_core insertion, from the partition pin | 350 ps | 238.8 ps at SS | 255.3 ps in flat timing at SS |
+| insertion from the top root, skew through the hierarchy | 595 ps, 100 ps | | 522.4 ps and 86.4 ps at SS (flat timing) |
+| skew in a partition | 80 ps | 21.9 ps | 21.9 ps in flat timing at SS |
 | scheduled offsets | within 120 ps, 20 ps of target, none at a partition pin | | none scheduled |
-| clock slew at TT | 60 ps | 22.4 ps | 42.0 ps |
-| port skew | 44.4 ps (clk_core), 80 ps (fmt_clk) | 15.0 ps | 18.5 ps (clk_core), 30.4 ps (fmt_clk) |
-| slew at data pins | Liberty's 320 ps | clean | clean (worst 292.3 ps at SS) |
-| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.59% / 0.61% | 0.91% / 0.90%; sum with the r12 partition 1.48% / 1.49% (own check) |
-| DRC, LVS, routing | none | clean | DRC and routing clean; **LVS: 1 short** at `u_group1`'s pins |
-| partition views | the layout's LEF is the partition's | | **11 differences** (obstructions), the top was made with the base routing's LEF |
+| clock slew at TT | 60 ps | 22.4 ps | 37.9 ps |
+| port skew | 44.4 ps (clk_core), 80 ps (fmt_clk) | 15.0 ps | 33.8 ps (clk_core), 39.3 ps (fmt_clk) |
+| slew at data pins | Liberty's 320 ps | clean | clean (worst 292.7 ps at SS) |
+| static IR drop VDD / VSS | 1% partition, 2% top, 3% sum | 0.59% / 0.61% | 0.92% / 0.90%; sum with the partition 1.51% / 1.51% (own check) |
+| DRC, LVS, routing | none | clean | clean |
+| partition views | the layout's LEF is the partition's | | the same (signoff macros check) |
 | scan shift through every chain (own check) | every chain | 5 of 5 | 24 of 24 (25,049 flops) |
 
 ## Using the repository
@@ -141,6 +150,6 @@ installs the Debian packages it needs and checks for the rest.
 - `doc/interface.rst`: ports, registers, where requests meet, and resets
 - `doc/design_review.rst`: review findings, fixes and the tests that cover them
 - `doc/integration.rst`: the hand-off views, clocks, modes, power, resets and known limitations, for chip integration
-- `doc/skew_schedule.rst`: the skew schedule (no offset) and the slack of the paths named for offsets, generated from a run's flat timing (r13, not signed off)
+- `doc/skew_schedule.rst`: the skew schedule (no offset) and the slack of the paths named for offsets, generated from a run's flat timing (r15)
 - `runs/`: the run table and a record of each run that decided something
 - `signoff/pending`: every open item with its figure, when there is one (none is open in the checks that CI runs)

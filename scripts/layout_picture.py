@@ -20,10 +20,16 @@ def arguments():
     return parser.parse_args()
 
 
-# Gate, active, M1 and M2 in plain colours
-# The kit's stipples turn a whole die into one flat colour, so a window of a
-# GDS shows only these layers, filled solid.
-GDS_STYLE = {"7/0": 0xc04040, "11/0": 0xe0a030, "19/0": 0x7080a0, "20/0": 0x3060ff}
+# Cell outlines, active, gate and M1
+# The kit's stipples turn a whole die into one flat colour, and M2 hides the
+# cells under it, so a window of a GDS shows only these layers: colour,
+# dither pattern (0 solid, 1 hollow) and line width.
+GDS_STYLE = {
+    "100/0": (0x000000, 1, 1),
+    "11/0": (0xf4d9a0, 0, 0),
+    "7/0": (0xb03030, 0, 1),
+    "19/0": (0x3060e0, 1, 1),
+}
 
 
 def render_gds(options):
@@ -46,9 +52,11 @@ def render_gds(options):
         key = properties.source.split("@")[0]
         properties.visible = key in GDS_STYLE
         if properties.visible:
-            properties.fill_color = GDS_STYLE[key]
-            properties.frame_color = GDS_STYLE[key]
-            properties.dither_pattern = 0
+            colour, dither, width = GDS_STYLE[key]
+            properties.fill_color = colour
+            properties.frame_color = colour
+            properties.dither_pattern = dither
+            properties.width = width
             shown += 1
         view.set_layer_properties(layer, properties)
         layer.next()

@@ -25,6 +25,8 @@ r12   rdch_top     ECO        -19.7 ps     see r12    -7.9 ps  0        not run 
 r13   rdch_top     signoff    +51.5 ps     0          +10.1 ps 0        0       see r13
 r14   rdch_group   signoff    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
 r15   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       see r15
+r16   rdch_group   release    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
+r16   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       see r16
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -61,3 +63,8 @@ when the session ended.
 r15 gives each partition clock pin at the top a buffer of its own, rebuilds
 the top on the partition's final views, and is release 1.0: both levels pass
 signoff with ``--record`` and with ``--release``, and every own check passes.
+
+r16 rebuilds both levels from an empty build folder with one ``make signoff``
+on a clean checkout, in 2 h 37 min on a new machine. Both levels pass signoff
+and the release bars, every own check passes, and every figure repeats r14 and
+r15.

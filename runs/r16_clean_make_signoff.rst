@@ -109,7 +109,9 @@ all lie in the 16 and 20 rules that stock blocks break too, and are not
 judged. The SRAMs have no layout and are black boxes in DRC and LVS. Other
 draws of windows, each a run of ``signoff run --only drc --seed N`` in a
 folder of its own, passed too: seeds 2 and 3 in the partition (26,150 and
-26,112 stock markers), seed 2 at the top (109,113).
+26,112 stock markers), seeds 2, 3 and 4 at the top (109,113, 106,680 and
+109,058). The draws overlap, so together they still leave part of each die
+unchecked.
 
 Own checks
 ----------

@@ -99,6 +99,7 @@ mutant-proofs:
 
 -include flow/flow.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 # Own checks
 -include scripts/own_checks.mk

@@ -14,6 +14,13 @@ UNIT_GAIN = 4096
 LOCK_WINDOW = 256
 LOCK_MISSES = 16
 
+# False-lock recovery of release 1.1: after HOP_WINDOWS lock windows in a row
+# without lock, with the loop closed, the head phase steps by half a symbol
+# (bit 19 of theta flips) and the frequency, skew and skew rate integrators
+# clear. Release 1.0 has no such step (LoopConfig.hop_windows = 0).
+HOP_WINDOWS = 10
+HOP_BIT = 1 << 19
+
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
@@ -84,6 +91,9 @@ class LoopConfig:
     free_taps: bool = False
     round_lms: bool = True
     hold_neighbours: bool = True
+    # Lock windows in a row without lock before the false-lock step; 0 (release
+    # 1.0) never steps, HOP_WINDOWS is release 1.1's fixed count
+    hop_windows: int = 0
     coefficients: list = field(default=None)
 
     def control(self):
@@ -136,6 +146,8 @@ class Partition:
         self.window_events = 0
         self.window_misses = 0
         self.locked = False
+        self.unlocked_windows = 0
+        self.hops = 0
 
         self.frame = 0
         self.events = 0
@@ -256,6 +268,7 @@ class Partition:
             self.pending[track].append((frame, update))
 
         # Lock window
+        hop = False
         self.window_events += 1
         if 4 * abs(err) > target:
             self.window_misses += 1
@@ -263,6 +276,17 @@ class Partition:
             self.locked = self.window_misses < LOCK_MISSES
             self.window_events = 0
             self.window_misses = 0
+
+            # False-lock step, counted only with the loop closed
+            if config.loop and config.hop_windows:
+                if self.locked:
+                    self.unlocked_windows = 0
+                elif self.unlocked_windows == config.hop_windows - 1:
+                    self.unlocked_windows = 0
+                    self.hops += 1
+                    hop = True
+                else:
+                    self.unlocked_windows += 1
 
         streams[track].append(sat(y_g, 8))
         self.events += 1
@@ -281,7 +305,7 @@ class Partition:
             return None
         return (track, (e * 1024) >> config.kp, (e * 1024) >> config.ki,
                 (e * position * 1024) >> config.ks,
-                (e * position * 1024) >> config.kr, (e * 1024) >> config.ko)
+                (e * position * 1024) >> config.kr, (e * 1024) >> config.ko, hop)
 
     def advance(self, cycle, correction, head_velocity):
         if self.config.velocity and head_velocity is not None:
@@ -306,10 +330,19 @@ class Partition:
                 self.skew = sat(self.skew + skew_step, 20)
             return
 
-        track, d_theta, d_freq, d_skew, d_rate, d_offset = correction
+        track, d_theta, d_freq, d_skew, d_rate, d_offset, hop = correction
         self.theta = (self.theta + theta_step + d_theta) & PHASE_MASK
         self.freq = sat(self.freq + d_freq, 20)
         self.skew = sat(self.skew + skew_step + d_skew, 20)
         self.skew_rate = sat(self.skew_rate + d_rate, 16)
         self.offset[track] = sat(self.offset[track] + d_offset, 16)
+
+        # The false-lock step lands with the correction of the event that
+        # closed the window: half a symbol on the head phase, the integer
+        # symbol count kept, and the integrators cleared
+        if hop:
+            self.theta ^= HOP_BIT
+            self.freq = 0
+            self.skew = 0
+            self.skew_rate = 0
 

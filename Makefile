@@ -16,6 +16,7 @@ help:
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
 	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC and skew schedule of each level in build/handoff"
+	@echo "make die-picture RUN=rNN   picture of the top's whole die in runs/images"
 
 # Reference model and its cases
 cases:

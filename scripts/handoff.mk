@@ -1,4 +1,4 @@
-# Hand-off views and the skew schedule document
+# Hand-off views, the skew schedule document and the die picture
 
 HANDOFF_OUT ?= build/handoff
 HANDOFF_GROUP_RESULTS ?= build/flow/rdch_group/results/asap7/rdch_group/eco
@@ -10,7 +10,7 @@ HANDOFF_TOP_REPORT ?= build/signoff/release_rdch_top/report.json
 HANDOFF_JOBS ?= 2
 HANDOFF_PYTHON = $(or $(PYTHON),python3)
 
-.PHONY: handoff handoff-rdch_group handoff-rdch_top handoff-bad skew-schedule-doc
+.PHONY: handoff handoff-rdch_group handoff-rdch_top handoff-bad skew-schedule-doc die-picture
 
 # Hand off each level from its existing results, without running a flow stage
 handoff: handoff-rdch_group handoff-rdch_top
@@ -44,3 +44,12 @@ skew-schedule-doc:
 	    --top-netlist $(CHECKS_TOP_NETLIST) --partition-netlist $(CHECKS_GROUP_NETLIST) \
 	    --top-spef $(CHECKS_TOP_SPEF) --partition-spef $(CHECKS_GROUP_SPEF) \
 	    --work $(HANDOFF_OUT)/skew_schedule --out $(SKEW_DOC)
+
+# Picture of the top's whole die from a named run: make die-picture RUN=r16
+DIE_PICTURE_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
+DIE_PICTURE_PNG = runs/images/$(RUN)_rdch_top_die.png
+
+die-picture:
+	@if [ -z "$(RUN)" ]; then echo "die-picture: name the run that built $(DIE_PICTURE_ODB), as RUN=rNN"; exit 1; fi
+	$(or $(PYTHON_EXE),python3) scripts/layout_picture.py --odb $(DIE_PICTURE_ODB) --run $(RUN) --width 1600 \
+	    --png $(DIE_PICTURE_PNG)

@@ -14,7 +14,8 @@ help:
 	@echo "make bench         signoff lock, design and bench checks at both levels"
 	@echo "make mutant-proofs equivalence proofs of the mutants that no bench run can catch"
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
-	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
+	@echo "make signoff       release 1.0's databases, then the ECO of release 1.1 at both levels, its signoff runs and own checks"
+	@echo "make signoff-1.0   every level of release 1.0 to GDS, a whole signoff run of each and the own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC and skew schedule of each level in build/handoff"
 	@echo "make die-picture RUN=rNN   picture of the top's whole die in runs/images"
 
@@ -197,7 +198,7 @@ own-checks-flow:
 	    CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end own checks on the flow's results)
 
-signoff:
+signoff-1.0:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
 	@$(call SIGNOFF_STAMP,start partition flow)
@@ -210,5 +211,5 @@ signoff:
 	$(MAKE) --no-print-directory checks CHECKS_TARGETS=check-ir-sum CHECKS_PENDING=signoff/pending || echo "own check IR sum" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end IR sum)
 	@cat $(SIGNOFF_TIMES)
-	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
-	@echo "make signoff: every level passed"
+	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff-1.0: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
+	@echo "make signoff-1.0: every level of release 1.0 passed"

@@ -5,7 +5,10 @@ The plan was reviewed against the requirements by working concrete cases
 through it. Each finding below has its failing case, the change made to the
 plan or the reason for none, and the test or run that covers it. Findings
 DR12 to DR16 come from a second reading of the plan, DR17 and DR18 from
-the reference model's long run, and DR19 from a reading of the routed top. Bench runs are named by
+the reference model's long run, DR19 from a reading of the routed top, and
+DR20 to DR25 from the review of release 1.1's false-lock step, whose cases
+were worked through the reference model and a simulation of the patched
+partition. Bench runs are named by
 their plusargs in ``design.json``.
 
 .. list-table::
@@ -189,3 +192,58 @@ their plusargs in ``design.json``.
      - random comparison against the previous estimator (200,000 cycles),
        signoff bench, model self-test, skew schedule check and its bad case
        ``skew_schedule_interface_register``, flat timing of r09
+   * - DR20
+     - Seed 12 start 1 locks at frame 42. With the noise tripled on frames
+       1,000 to 1,479, the first form of the step (after any 10 windows in a
+       row without lock) stepped at frame 1,402 and cleared ``S``, which then
+       ran to 515,000. The group relocked with track t t symbols ahead of
+       track 0. Over the survey's 64 starts with that burst, 7 ended locked
+       and aligned against 43 in release 1.0.
+     - high
+     - The step is armed only until the first window with lock since reset or
+       since the loop was closed, so a locked group rides through a fade as in
+       release 1.0.
+     - model self-test ``no_step_after_lock``, which fails on the first form
+   * - DR21
+     - Seed 16 start 5 with the noise doubled holds the true phase in release
+       1.0 with 12 misses a window and lock in 79% of windows. The first form
+       of the step moved it half a symbol 9 times in 4,000 frames.
+     - medium
+     - Covered by the fix of DR20 once the group has locked. A group that never
+       reaches a window with lock still steps every 10 windows, because the
+       lock detector cannot tell a noisy true phase from a false lock.
+     - model self-test ``no_step_after_lock``; the remaining case is a known
+       limitation in the plan
+   * - DR22
+     - Seed 216 start 7 is converging at frame 402 (83, 48 and then 26 misses a
+       window in release 1.0, lock at frame 522). The step at frame 402 delays
+       its lock past frame 2,000. 19 of 640 starts of seeds 200 to 239 lock
+       more than 25% later.
+     - medium
+     - None. The count of 10 windows stays as chosen on the survey's seeds. The
+       held-out seeds show the same cost (seed 301 start 7), and the plan lists
+       it.
+     - ``make survey-acquisition`` (held-out seeds), a listed miss
+   * - DR23
+     - The survey counted the lock flag only. On its seeds release 1.1 has 64
+       of 64 starts locked but only 56 with every track aligned. The starts of
+       the skew type slip whole symbols between tracks while ``S`` wanders,
+       before the step.
+     - medium
+     - The survey reports alignment (``survey_locked_aligned``), and the plan
+       states the slip as a cost of the step.
+     - ``model/lock_survey.py``
+   * - DR24
+     - ``unlocked_count`` runs on the gated clock. With the converter held in
+       reset, CONTROL bit 0 low for 20 core cycles leaves the count as it was,
+       and the step lands two windows after the converter returns.
+     - low
+     - None. The plan and the interface notes state it.
+     - none
+   * - DR25
+     - With the velocity feedback on, ``F`` and ``R`` do not steer the phase,
+       yet the step cleared them, and a stepped group's ``F`` then pulled the
+       top's average.
+     - low
+     - The step clears ``F`` and ``R`` only with the velocity feedback off.
+     - model self-test ``step_keeps_velocity_words``

@@ -168,6 +168,48 @@ the level. GROUP_STATUS, LEVEL, REBASE, ROWS_DROPPED, HEAD_*, LOST_WORDS_N,
 GROUP_* and TRACK_JOIN_T read core-side values, which are timed into ``aclk``
 as one synchronous pair.
 
+Lock and the false-lock step
+----------------------------
+
+Byte N of GROUP_STATUS bit 0 is the lock flag of partition N. The partition
+counts its events in windows of 256, which is 32 symbols of each track or
+about 0.3 us at a converter rate of 135 MHz. At the end of each window the
+flag shows whether that window had fewer than 16 misses.
+
+From release 1.1, a partition whose loop is closed (CONTROL bit 0) and that
+has not yet had a window with lock steps its head phase by half a symbol when
+10 windows in a row have ended without lock. The step clears its skew S, and
+its frequency F and skew rate R too unless the velocity feedback is on. A
+partition that never locks therefore steps about every 3 us. No register
+counts the steps and no status bit shows them. After a step, GROUP_SKEW_N
+and (with the feedback off) GROUP_FREQ_N read 0 and then follow the loop
+again, and the lock flag can set from the next window on. Once a window has
+ended with lock, the partition no longer steps until a core reset or until
+the loop is opened and closed again, so a partition that loses lock in
+traffic behaves as in release 1.0. Release 1.0 never steps.
+
+The lock flag does not show whether the tracks of a group are aligned. A
+group that locks after a step can have tracks that slipped whole symbols
+against each other while its skew wandered, and then needs new track offsets
+(see the plan's acquisition survey).
+
+=============================================== =================================================
+event during acquisition                        effect on the step
+=============================================== =================================================
+a window ends with lock                         the count clears and no step is taken until
+                                                core_rst_n or a new closing of the loop
+CONTROL write that clears bit 0                 the count clears and the step is armed again,
+                                                but only on run cycles: while the partition is
+                                                stopped by adc_rst_nN the write changes nothing
+CONTROL write that sets bit 0                   the count starts from 0
+LOOP_SHIFT or STEP write                        the count is kept; a new target A changes what
+                                                counts as a miss from the next event on
+velocity feedback on (CONTROL bit 3)            the step moves the phase and clears S; F and R
+                                                keep their values
+core_rst_n                                      the count clears and the step is armed
+adc_rst_nN                                      partition N stops and keeps its count
+=============================================== =================================================
+
 Where requests meet
 -------------------
 

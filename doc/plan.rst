@@ -297,6 +297,73 @@ function.
 set if the window had fewer than 16 misses and cleared otherwise. Reset clears
 it.
 
+*False-lock step (release 1.1).* With the loop enabled, and until the first
+window with lock since reset or since the loop was closed, the group counts
+the windows in a row that end without lock. When the tenth ends, the
+correction of the event that closed it also flips bit 19 of ``Theta`` and
+clears ``S``, and ``F`` and ``R`` too unless the velocity feedback is on.
+Flipping bit 19 moves the head phase by half a symbol, forward or back, and
+leaves the integer part of ``Theta`` as it was. The offsets ``O[t]`` are
+kept. A window with lock, an open loop or reset clears the count. Once the
+group has had a window with lock it never steps, so a fade or a noise burst
+in traffic is ridden through as in release 1.0. Release 1.0 has no such
+step.
+
+The step answers a false lock that the acquisition survey
+(``model/lock_survey.py``) shows in release 1.0. From reset, without a
+preamble, 22 of its 64 start phases are not locked after 2,000 frames. With
+``--trace`` the survey prints each of them window by window. In 14 the head
+phase settles 0.45 to 0.50 symbol from where the locked starts of the same
+group settle, with ``F`` at the right frequency, ``S`` small and the mean
+Mueller-Muller error near zero. That point is a stable zero of the detector
+for PR4, and the lock detector counts 48 to 93 misses in every window from
+the tenth on. In the other 8 the skew integrator ``S`` settles at 84,000 to
+247,000 in magnitude (0.08 to 0.24 symbol per unit of track position), so
+the tracks sit at different phases, with 16 to 98 misses a window. Neither
+state leaves by itself. Clearing ``S`` and ``R`` ends the second, and the
+half-symbol step leaves the first.
+
+The count of 10 windows was chosen on the survey's four seeds (12, 16, 10
+and 3). Their starts that lock do so within 9 windows, so none of them takes
+the step and their first lock is unchanged. With 64 start phases per seed,
+the four seeds lock on all 256 starts within 2,000 frames at 10 windows, and
+on 255 at 12. The survey also reports whether the locked tracks are aligned,
+which means that each track's event count over the last 200 frames stays
+within 0.6 of track 0's. A track that is not aligned has slipped whole
+symbols against the others, which the lock flag does not show. The table
+gives both surveys. Seeds 301 to 304 were run once, after the step had taken
+the form above, and nothing was changed after that run.
+
+=============================== ========= ========= ========= ================
+survey (16 starts per seed)     release   locked    aligned   first lock,
+                                                              frames
+=============================== ========= ========= ========= ================
+seeds 12, 16, 10, 3             1.0       42 of 64  41        42 to 362
+seeds 12, 16, 10, 3             1.1       64 of 64  56        42 to 1,400
+seeds 301 to 304 (held out)     1.0       41 of 64  41        81 to 683
+seeds 301 to 304 (held out)     1.1       63 of 64  54        81 to 1,439
+=============================== ========= ========= ========= ================
+
+The step has these known costs.
+
+* It can interrupt a true lock that is slower than 10 windows. On the
+  held-out seeds, seed 301 start 7 locks at frame 683 in release 1.0 and is
+  not locked at frame 2,000 in 1.1, and seed 301 start 2 locks at frame
+  1,002 instead of 483.
+* Of the 22 starts that the step recovers on the survey's seeds, 7 lock with
+  tracks that slipped whole symbols while ``S`` wandered before the step. The
+  lock flag is set, and the deskew then needs new track offsets. Release 1.0
+  has one such start among its 42 (seed 12 start 7, with ``S`` near half a
+  symbol per unit of position).
+* ``unlocked_count`` runs on the partition's gated clock, so an open loop
+  clears it only on run cycles. A CONTROL write that opens and closes the
+  loop while the converter is in reset leaves the count as it was.
+
+An earlier form of the step, which stepped whenever 10 windows in a row ended
+without lock, was run once on seeds 101 to 104 (64 of 64 locked). The design
+review found that it turned a noise burst on a locked group into a lock with
+slipped tracks, so the step now stops after the first lock.
+
 The loop filter gains are chosen in the reference model and are the reset
 values of the configuration registers. The model shows the taps, the gain and
 the phase bounded over a long run with these values.

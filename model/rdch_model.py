@@ -14,10 +14,12 @@ UNIT_GAIN = 4096
 LOCK_WINDOW = 256
 LOCK_MISSES = 16
 
-# False-lock recovery of release 1.1: after HOP_WINDOWS lock windows in a row
-# without lock, with the loop closed, the head phase steps by half a symbol
-# (bit 19 of theta flips) and the frequency, skew and skew rate integrators
-# clear. Release 1.0 has no such step (LoopConfig.hop_windows = 0).
+# False-lock recovery of release 1.1: until the first lock window with lock
+# since reset, after HOP_WINDOWS lock windows in a row without lock, with the
+# loop closed, the head phase steps by half a symbol (bit 19 of theta flips)
+# and the skew integrator clears, and the frequency and skew rate integrators
+# too unless the velocity feedback is on. Release 1.0 has no such step
+# (LoopConfig.hop_windows = 0).
 HOP_WINDOWS = 10
 HOP_BIT = 1 << 19
 
@@ -147,6 +149,7 @@ class Partition:
         self.window_misses = 0
         self.locked = False
         self.unlocked_windows = 0
+        self.acquired = False
         self.hops = 0
 
         self.frame = 0
@@ -277,10 +280,13 @@ class Partition:
             self.window_events = 0
             self.window_misses = 0
 
-            # False-lock step, counted only with the loop closed
+            # False-lock step, counted only with the loop closed and before the first lock
             if config.loop and config.hop_windows:
                 if self.locked:
                     self.unlocked_windows = 0
+                    self.acquired = True
+                elif self.acquired:
+                    pass
                 elif self.unlocked_windows == config.hop_windows - 1:
                     self.unlocked_windows = 0
                     self.hops += 1
@@ -339,10 +345,12 @@ class Partition:
 
         # The false-lock step lands with the correction of the event that
         # closed the window: half a symbol on the head phase, the integer
-        # symbol count kept, and the integrators cleared
+        # symbol count kept, and the integrators cleared. With the velocity
+        # feedback on, F and R do not steer the phase and keep their values.
         if hop:
             self.theta ^= HOP_BIT
-            self.freq = 0
             self.skew = 0
-            self.skew_rate = 0
+            if not self.config.velocity:
+                self.freq = 0
+                self.skew_rate = 0
 

@@ -8,7 +8,7 @@ import sys
 import traceback
 
 from gen_stimulus import group_words
-from rdch_model import (LoopConfig, Partition, TRACKS, farrow, fraction, main_tap, sat)
+from rdch_model import (HOP_BIT, HOP_WINDOWS, LoopConfig, Partition, TRACKS, farrow, fraction, main_tap, sat)
 from rdch_top_model import deskew_rows, velocity_average
 
 HERE = os.path.dirname(os.path.abspath(__file__))
@@ -256,6 +256,47 @@ def velocity_average_cases():
 @test
 def stimulus_prefix_is_stable():
     check(group_words(9, 50) == group_words(9, 120)[:50], "prefix depends on length")
+
+
+@test
+def false_lock_step():
+    # Seed 12 start 3 settles half a symbol off in release 1.0 and steps in 1.1
+    words = group_words(12, 2003)[3:]
+    released = Partition(LoopConfig(loop=True, lms=True, gain=True))
+    stepped = Partition(LoopConfig(loop=True, lms=True, gain=True, hop_windows=HOP_WINDOWS))
+    released.run(words)
+    stepped.run(words)
+    check(not released.locked and released.hops == 0, "release 1.0 left its false lock")
+    check(stepped.locked and stepped.hops == 1, f"release 1.1 took {stepped.hops} steps, locked {stepped.locked}")
+
+
+@test
+def no_step_after_lock():
+    # A burst of noise after the first lock is ridden through without a step
+    words = group_words(12, 1500)[1:]
+    partition = Partition(LoopConfig(loop=True, lms=True, gain=True, hop_windows=HOP_WINDOWS))
+    partition.run(words[:400])
+    check(partition.locked, "seed 12 start 1 is not locked by frame 400")
+    noise = random.Random(1)
+    partition.run([noise.getrandbits(64) for _ in range(800)])
+    check(not partition.locked and partition.hops == 0,
+          f"800 frames of noise gave {partition.hops} steps, locked {partition.locked}")
+    partition.run(words[1200:1499])
+    check(partition.hops == 0, "the step came after the noise")
+
+
+@test
+def step_keeps_velocity_words():
+    # With the velocity feedback on, the step keeps F and R and clears S
+    partition = Partition(LoopConfig(loop=True, velocity=True, hop_windows=HOP_WINDOWS))
+    partition.freq, partition.skew, partition.skew_rate, partition.theta = 1234, 5678, -99, 0x300000
+    partition.advance(1, (0, 0, 0, 0, 0, 0, True), lambda cycle: (0, 0))
+    check((partition.freq, partition.skew, partition.skew_rate) == (1234, 0, -99),
+          f"F, S, R after the step: {partition.freq}, {partition.skew}, {partition.skew_rate}")
+    check(partition.theta == 0x300000 ^ HOP_BIT, f"theta after the step: {partition.theta:#x}")
+    partition.config.velocity = False
+    partition.advance(1, (0, 0, 0, 0, 0, 0, True), None)
+    check((partition.freq, partition.skew, partition.skew_rate) == (0, 0, 0), "F or R kept without velocity feedback")
 
 
 def main():

@@ -122,7 +122,8 @@ eco-acquisition-rdch_top: eco-abstract-rdch_group eco-rdch_top
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional \
 	    RDCH_ECO_SPEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.spef RDCH_ECO_PATCH=$(ECO_ACQ_TOP_RESULTS)/acq/eco_patch.txt \
 	    RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
-	    RDCH_ECO_LOG=$(ECO_ACQ_TOP_LOGS)/eco_functional.log RDCH_ECO_SETUP_MARGIN=0 RDCH_ECO_HOLD_MARGIN=0
+	    RDCH_ECO_LOG=$(ECO_ACQ_TOP_LOGS)/eco_functional.log RDCH_ECO_SETUP_MARGIN=0 RDCH_ECO_HOLD_MARGIN=0 \
+	    RDCH_ECO_SKIP_DESIGN_REPAIR=1
 	@$(ECO_ACQ_TOP_RUN) acq_final acq_eco "$(ECO_ACQ_GROUP_GDS)" FLOW_VARIANT=acq do-6_report do-gds \
 	    ADDITIONAL_GDS=$(ECO_ACQ_GROUP_GDS)
 

@@ -45,10 +45,13 @@ foreach inst [$block getInsts] {
 # The patch's own nets have no parasitics yet, so their wires count as zero
 # until the routed result is extracted. Hold is repaired to a margin of 10 ps
 # only, so that the released paths with 10 to 20 ps of hold slack keep their
-# cells.
+# cells. The top skips the slew and capacitance repair, so that only a timing
+# miss from the new partition views can change it.
 remove_fillers
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+if {![env_var_exists_and_non_empty RDCH_ECO_SKIP_DESIGN_REPAIR]} {
+    repair_design -slew_margin 10 -cap_margin 10
+}
 repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1

@@ -8,7 +8,7 @@ JOBS ?= 8
 .PHONY: help ci cases model-test bench bench-group early signoff-group signoff-top signoff
 
 help:
-	@echo "make ci            CI set: model self-test, lock, design, bench, mutants, partition through placement, early checks"
+	@echo "make ci            CI set: model self-test, lock, design, bench, mutants, partition through placement, early checks, release 1.1's bench and survey"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-test    reference model self-test and long run"
 	@echo "make bench         signoff lock, design and bench checks at both levels"
@@ -42,14 +42,16 @@ CI_CORES_FUNCTION_TOP = 9
 CI_CORES_FUNCTION_GROUP = 3
 CI_CORES_EARLY_GROUP = 4
 CI_CORES_EARLY_TOP = 6
+CI_CORES_ACQUISITION = 3
 
+.PHONY: ci-acquisition
 .PHONY: ci-parts ci-model ci-function ci-function-top ci-function-group ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_PARTS) --output-sync=line ci-parts
 	@echo "ci: every part passed"
 
-ci-parts: ci-model ci-function ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
+ci-parts: ci-model ci-function ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset ci-acquisition
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -61,6 +63,15 @@ ci-function-top:
 
 ci-function-group:
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(CI_CORES_FUNCTION_GROUP)
+
+# Release 1.1: its bench on the patched RTL, and the acquisition survey on
+# the survey's seeds with its failure on release 1.0's loop
+ci-acquisition:
+	$(MAKE) --no-print-directory eco-rtl
+	$(SIGNOFF) run signoff/rdch_top_acquisition.toml --only lock,design,bench --out build/signoff/ci_acquisition_rdch_top \
+	    -j $(CI_CORES_ACQUISITION)
+	cd model && $(PYTHON) lock_survey.py --release 1.1 --check
+	$(MAKE) --no-print-directory survey-acquisition-bad
 
 # One core: Yosys and ABC, about four minutes
 ci-mutant-proofs: mutant-proofs

@@ -317,11 +317,26 @@ repeated or partly written row.
 Known limitations
 -----------------
 
-The timing loop acquires from reset without a preamble. With the reference
-model's stimulus, 42 of 64 start phases are locked after 2,000 frames
-(``model/lock_survey.py``), and the others settle in a Mueller-Muller false
-lock near half a symbol. Watch the lock bits. Only a core reset clears a
-group's loop state, and it clears all four groups.
+The timing loop acquires from reset without a preamble. In release 1.0, 42
+of the 64 start phases of the reference model's acquisition survey are locked
+after 2,000 frames (``model/lock_survey.py``), and the others settle in a
+Mueller-Muller false lock near half a symbol or with a wrong skew, which only
+a core reset of all four groups clears. Release 1.1 steps a group that has
+not yet locked by half a symbol after 10 lock windows without lock, about
+3 us at 135 MHz (the plan's false-lock step). On the survey's seeds all 64
+starts then lock, and on the four held-out seeds 63 of 64. The step has costs
+that you should know of:
+
+* A true lock that takes longer than 10 windows can be interrupted and come
+  later (one held-out start, locked at frame 683 in release 1.0, is not
+  locked at frame 2,000).
+* A group that locks after a step can have tracks that slipped whole symbols
+  against each other (7 of the 22 recovered starts on the survey's seeds).
+  The lock flag does not show it, so check the deskewed rows before you trust
+  a group's track offsets.
+* Once a group has locked, it never steps again until a core reset or until
+  you open and close its loop (CONTROL bit 0), so a group that loses lock in
+  traffic behaves as in release 1.0.
 
 A group whose converter stays in reset long enough to fall more than 256 rows
 behind the others (about 2.4 us at 135 MHz) cannot rejoin by itself. When it

@@ -70,23 +70,39 @@ eco-patch-rdch_group: eco-synth-rdch_group eco-rdch_group
 	    echo "$$hash" > $(ECO_ACQ_GROUP_STAMPS)/acq_patch.sha; \
 	fi
 
-# Placement and repair of the patch, the flow's routing and fill, then the
-# final report and GDS
+# Placement and repair of the patch, the flow's routing and fill, a repair
+# round on the parasitics extracted from that routing with only the changed
+# cells' nets routed again, then the final report and GDS
 ECO_ACQ_GROUP_LOGS = $(FLOW_BUILD)/rdch_group/logs/asap7/rdch_group/acq
 
+# The top's wires over the partition become routing blockages, so the
+# partition's ECO waits for the top's release 1.0 database
+ECO_ACQ_BLOCKAGES = $(ECO_ACQ_GROUP_RESULTS)/acq/top_blockages.tcl
+
+.PHONY: eco-blockages-rdch_group
+eco-blockages-rdch_group: eco-rdch_top eco-rdch_group
+	mkdir -p $(ECO_ACQ_GROUP_RESULTS)/acq
+	$(PYTHON) $(RDCH_ROOT)/scripts/eco_top_blockages.py --top-def $(ECO_ACQ_TOP_RESULTS)/eco/6_final.def \
+	    --master rdch_group --partition-def $(ECO_ACQ_GROUP_RESULTS)/eco/6_final.def --out $(ECO_ACQ_BLOCKAGES)
+
 .PHONY: eco-acquisition-rdch_group
-eco-acquisition-rdch_group: eco-patch-rdch_group
+eco-acquisition-rdch_group: eco-patch-rdch_group eco-blockages-rdch_group
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_eco acq_patch \
-	    "$(FLOW_DIR)/eco_functional.tcl $(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt $(FLOW_DIR)/rdch_group/flow.sdc" \
+	    "$(FLOW_DIR)/eco_functional.tcl $(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt $(FLOW_DIR)/rdch_group/flow.sdc \
+	     $(ECO_ACQ_BLOCKAGES)" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional \
 	    RDCH_ECO_SPEF=$(ECO_ACQ_GROUP_RESULTS)/eco/6_final.spef RDCH_ECO_PATCH=$(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt \
 	    RDCH_ECO_LOG=$(ECO_ACQ_GROUP_LOGS)/eco_functional.log RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10 \
-	    RDCH_ECO_ROUTE=flow
+	    RDCH_ECO_ROUTE=flow RDCH_ECO_BLOCKAGES=$(ECO_ACQ_BLOCKAGES)
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_route acq_eco "" \
 	    FLOW_VARIANT=acq SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_fill acq_route "" \
-	    FLOW_VARIANT=acq do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_final acq_fill "" FLOW_VARIANT=acq do-6_report do-gds
+	    FLOW_VARIANT=acq do-5_3_fillcell do-5_route do-5_route.sdc
+	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/eco_functional.tcl" \
+	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_repair \
+	    RDCH_ECO_INPUT=5_route RDCH_ECO_SPEF=extract RDCH_ECO_PATCH=/dev/null \
+	    RDCH_ECO_LOG=$(ECO_ACQ_GROUP_LOGS)/eco_repair.log RDCH_ECO_SETUP_MARGIN=10 RDCH_ECO_HOLD_MARGIN=10
+	@$(call ECO_ACQ_RUN,rdch_group,) acq_final acq_repair "" FLOW_VARIANT=acq do-6_report do-gds
 
 # Partition views of the ECO database, for the top
 ECO_ACQ_GROUP_VIEWS = $(FLOW_BUILD)/rdch_group/abstract_acq
@@ -99,10 +115,11 @@ eco-abstract-rdch_group: eco-acquisition-rdch_group
 	    RDCH_ABSTRACT_SPEF=$(ECO_ACQ_GROUP_RESULTS)/acq/6_final.spef RDCH_ABSTRACT_DIR=$(ECO_ACQ_GROUP_VIEWS)
 
 # The top on the ECO partition
-# The top's netlist, placement and routing are release 1.0's. Its ECO stage
-# reads them with the new partition views and repairs only what the new
-# partition timing calls for, with the same script as the partition's patch
-# and an empty patch; the GDS then takes the new partition's layout.
+# The top's netlist, placement and routing are release 1.0's. They are read
+# again from its DEF against the new partition LEF, whose obstructions
+# follow the partition's new routing. The ECO stage then repairs only what the
+# new partition timing calls for, with the same script as the partition's
+# patch and an empty patch, and the GDS takes the new partition's layout.
 ECO_ACQ_TOP_RESULTS = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top
 ECO_ACQ_TOP_LOGS = $(FLOW_BUILD)/rdch_top/logs/asap7/rdch_top/acq
 ECO_ACQ_GROUP_GDS = $(FLOW_BUILD)/rdch_top/partition_gds_acq/rdch_group.gds
@@ -113,12 +130,14 @@ eco-acquisition-rdch_top: eco-abstract-rdch_group eco-rdch_top
 	mkdir -p $(ECO_ACQ_TOP_RESULTS)/acq $(dir $(ECO_ACQ_GROUP_GDS))
 	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $(ECO_ACQ_GROUP_RESULTS)/acq/6_final.gds \
 	    $(ECO_ACQ_GROUP_GDS) --prefix rdch_group_
-	cp $(ECO_ACQ_TOP_RESULTS)/eco/6_1_fill.odb $(ECO_ACQ_TOP_RESULTS)/acq/6_0_patched.odb
 	cp $(ECO_ACQ_TOP_RESULTS)/eco/6_1_fill.sdc $(ECO_ACQ_TOP_RESULTS)/acq/6_0_patched.sdc
 	: > $(ECO_ACQ_TOP_RESULTS)/acq/eco_patch.txt
-	@$(ECO_ACQ_TOP_RUN) acq_eco "" \
-	    "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/rdch_top/flow.sdc $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
-	     $(ECO_ACQ_GROUP_STAMPS)/acq_abstract.sha $(FLOW_BUILD)/rdch_top/stamps/eco_final.sha" \
+	@$(ECO_ACQ_TOP_RUN) acq_views "" \
+	    "$(FLOW_DIR)/rdch_top/eco_views.tcl $(ECO_ACQ_GROUP_STAMPS)/acq_abstract.sha $(FLOW_BUILD)/rdch_top/stamps/eco_final.sha" \
+	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco_views.tcl RUN_LOG_NAME_STEM=eco_views \
+	    RDCH_ECO_TOP_DEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.def
+	@$(ECO_ACQ_TOP_RUN) acq_eco acq_views \
+	    "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/rdch_top/flow.sdc $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional \
 	    RDCH_ECO_SPEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.spef RDCH_ECO_PATCH=$(ECO_ACQ_TOP_RESULTS)/acq/eco_patch.txt \
 	    RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
@@ -168,51 +187,53 @@ checks-acquisition:
 
 # Whole sign-off of release 1.1
 # Release 1.0's databases are built first, as make signoff-1.0 builds them.
-# The partition's ECO, its views, signoff run and scan shift go beside the
-# top's flow. The top's scan shift reads release 1.0's top netlist, which the
-# top's ECO keeps (its [frozen] table holds the netlist), so it starts beside
-# the top's ECO stage and signoff run.
-.PHONY: signoff-acquisition-group signoff-acquisition-top signoff-acquisition-group-run signoff-acquisition-top-run \
-	acquisition-group acquisition-top acquisition-misc acquisition-top-scan own-checks-acquisition-flow
+# The partition's ECO needs the top's routing (its wires over the partition
+# become blockages), so it follows the top's flow. Then the partition's signoff
+# run and scan shift, the top's ECO stage, the top's scan shift (on release
+# 1.0's top netlist, which the top's [frozen] table holds) and the checks on
+# the RTL and model go side by side; the top's signoff run waits for the
+# partition's, whose verdict it reads.
+.PHONY: acq-group-eco acq-group-signoff acq-group-scan acq-top-eco acq-top-signoff acq-top-scan \
+	acq-checks-flow acq-misc
 SIGNOFF_GROUP_ACQ_JOBS ?= 4
 
-signoff-acquisition-group-run:
+acq-group-eco:
+	@$(call SIGNOFF_STAMP,start partition ECO of release 1.1)
+	$(MAKE) --no-print-directory eco-abstract-rdch_group || echo "partition ECO of release 1.1" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end partition ECO of release 1.1)
+
+acq-group-signoff: acq-group-eco
 	@$(call SIGNOFF_STAMP,start signoff rdch_group_acquisition)
 	$(SIGNOFF) run signoff/rdch_group_acquisition.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/rdch_group_acquisition \
 	    -j $(SIGNOFF_GROUP_ACQ_JOBS) || echo "signoff rdch_group_acquisition" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_group_acquisition)
 
-signoff-acquisition-top-run:
+acq-group-scan: acq-group-eco
+	$(MAKE) --no-print-directory scan-shift-acquisition-rdch_group OWN_PENDING=signoff/pending \
+	    || echo "own check scan shift rdch_group release 1.1" >> $(SIGNOFF_STATUS)
+
+acq-top-eco: acq-group-eco
+	@$(call SIGNOFF_STAMP,start top ECO of release 1.1)
+	$(MAKE) --no-print-directory eco-acquisition-rdch_top || echo "top ECO of release 1.1" >> $(SIGNOFF_STATUS)
+	@$(call SIGNOFF_STAMP,end top ECO of release 1.1)
+
+acq-top-signoff: acq-top-eco acq-group-signoff
 	@$(call SIGNOFF_STAMP,start signoff rdch_top_acquisition)
 	$(SIGNOFF) run signoff/rdch_top_acquisition.toml $(SIGNOFF_RUN_ARGS) --out build/signoff/rdch_top_acquisition \
 	    -j $(SIGNOFF_TOP_JOBS) || echo "signoff rdch_top_acquisition" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end signoff rdch_top_acquisition)
 
-acquisition-group:
-	@$(call SIGNOFF_STAMP,start partition ECO of release 1.1)
-	$(MAKE) --no-print-directory eco-abstract-rdch_group || echo "partition ECO of release 1.1" >> $(SIGNOFF_STATUS)
-	@$(call SIGNOFF_STAMP,end partition ECO of release 1.1)
-	$(MAKE) --no-print-directory signoff-acquisition-group-run
-	$(MAKE) --no-print-directory scan-shift-acquisition-rdch_group OWN_PENDING=signoff/pending \
-	    || echo "own check scan shift rdch_group release 1.1" >> $(SIGNOFF_STATUS)
-
-acquisition-top-scan:
+acq-top-scan: acq-group-eco
 	@$(call SIGNOFF_STAMP,start top scan shift of release 1.1)
 	$(MAKE) --no-print-directory scan-shift-acquisition-rdch_top OWN_PENDING=signoff/pending \
 	    NETLIST=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.v || echo "own check scan shift rdch_top release 1.1" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end top scan shift of release 1.1)
 
-acquisition-top:
-	@$(call SIGNOFF_STAMP,start top ECO of release 1.1)
-	$(MAKE) --no-print-directory eco-acquisition-rdch_top || echo "top ECO of release 1.1" >> $(SIGNOFF_STATUS)
-	@$(call SIGNOFF_STAMP,end top ECO of release 1.1)
-	$(MAKE) --no-print-directory -j 2 signoff-acquisition-top-run own-checks-acquisition-flow
-
-own-checks-acquisition-flow:
+acq-checks-flow: acq-top-eco
 	$(MAKE) --no-print-directory checks-acquisition CHECKS_TARGETS_ONLY="$(filter-out check-ir-sum,$(CHECKS_TARGETS))" \
 	    CHECKS_PENDING=signoff/pending || echo "own checks release 1.1" >> $(SIGNOFF_STATUS)
 
-acquisition-misc:
+acq-misc:
 	$(MAKE) --no-print-directory xreset-acquisition || echo "own check xreset release 1.1" >> $(SIGNOFF_STATUS)
 	$(MAKE) --no-print-directory survey-acquisition || echo "acquisition survey" >> $(SIGNOFF_STATUS)
 
@@ -223,8 +244,8 @@ signoff:
 	$(MAKE) --no-print-directory final-rdch_group
 	@$(call SIGNOFF_STAMP,end partition flow)
 	$(MAKE) --no-print-directory group-final
-	$(MAKE) --no-print-directory -j 2 top-flow acquisition-group
-	$(MAKE) --no-print-directory -j 3 acquisition-top acquisition-top-scan acquisition-misc
+	$(MAKE) --no-print-directory top-flow
+	$(MAKE) --no-print-directory -j 6 acq-top-signoff acq-group-scan acq-top-scan acq-checks-flow acq-misc
 	@$(call SIGNOFF_STAMP,start IR sum)
 	$(MAKE) --no-print-directory checks-acquisition CHECKS_TARGETS_ONLY=check-ir-sum CHECKS_PENDING=signoff/pending \
 	    || echo "own check IR sum release 1.1" >> $(SIGNOFF_STATUS)

@@ -1,8 +1,10 @@
 # Functional ECO: place, repair and route the patch
 
 # Load the patched database with the flow's constraints
+# A repair round (RDCH_ECO_INPUT=5_route) loads the routed result instead.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_0_patched.odb 6_0_patched.sdc
+set input [expr {[env_var_exists_and_non_empty RDCH_ECO_INPUT] ? $::env(RDCH_ECO_INPUT) : "6_0_patched"}]
+load_design $input.odb $input.sdc
 set block [ord::get_db_block]
 
 set ::clock_tree_built 1
@@ -11,8 +13,16 @@ set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty RDCH_ECO_HOLD_TCL]} {
     source $::env(RDCH_ECO_HOLD_TCL)
 }
+# Parasitics: a SPEF, or extracted here from the routed database
+if {$::env(RDCH_ECO_SPEF) eq "extract"} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set spef $::env(RESULTS_DIR)/${input}_extracted.spef
+    write_spef $spef
+} else {
+    set spef $::env(RDCH_ECO_SPEF)
+}
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RDCH_ECO_SPEF)
+    read_spef -corner $corner $spef
 }
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
     set_dont_use $::env(DONT_USE_CELLS)
@@ -93,7 +103,9 @@ check_placement -verbose
 # M1 and M2, unchanged through 60 iterations. The flow's own routing of the
 # release 1.0 ECO, from an unrouted database with fresh guides, was clean. So
 # every wire goes, and the flow's global and detailed routing and fill run on
-# the database written as the clock tree stage's result of this variant.
+# the database written as the clock tree stage's result of this variant. The
+# top's routing over the partition stays as it is, so its wires there become
+# routing blockages (scripts/eco_top_blockages.py).
 if {[env_var_exists_and_non_empty RDCH_ECO_ROUTE] && $::env(RDCH_ECO_ROUTE) eq "flow"} {
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
@@ -101,6 +113,11 @@ if {[env_var_exists_and_non_empty RDCH_ECO_ROUTE] && $::env(RDCH_ECO_ROUTE) eq "
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
+    }
+    # Keep the routing clear of the top's wires over the partition
+    if {[env_var_exists_and_non_empty RDCH_ECO_BLOCKAGES]} {
+        source $::env(RDCH_ECO_BLOCKAGES)
+        puts "ECO: [llength [$block getObstructions]] routing blockages under the top's wires"
     }
     write_db $::env(RESULTS_DIR)/4_cts.odb
     write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
@@ -118,9 +135,11 @@ foreach inst $changed {
         }
     }
 }
+# Clock nets keep their wires: routed again from the guides in r17, they
+# ended with spacing violations to the rails on M1 and M2.
 foreach name [dict keys $patch_nets] {
     set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire

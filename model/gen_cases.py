@@ -8,7 +8,8 @@ import sys
 import time
 from multiprocessing import Pool
 
-from gen_stimulus import group_words
+import lock_survey
+from gen_stimulus import gaussian, group_words
 from rdch_model import HOP_WINDOWS, LOCK_WINDOW, LoopConfig, Partition, TRACKS, main_tap
 from rdch_top_model import deskew_rows
 
@@ -352,6 +353,10 @@ Release 1.1's cases: those of release 1.0 (tests/cases/README.txt), written
 again with the false-lock step of the timing loop (HOP_WINDOWS in
 model/rdch_model.py). The cases with the loop open (turn, limits) never
 step, so they are links to release 1.0's folders.
+
+The acquisition case exists only in release 1.1. It starts the groups at
+start phases where release 1.0 falsely locks, and its README.txt describes
+its files, which are generated as well.
 """
 
 
@@ -477,6 +482,9 @@ def main():
     else:
         write_limits(folder, limits, streams)
 
+    if HOP:
+        write_acquisition(offsets)
+
     with open(os.path.join(CASES, "release", "README.txt"), "w") as handle:
         config = case_config("release")
         handle.write(RELEASE_README.format(start=RELEASE_START, checked=RELEASE_CHECKED,
@@ -516,6 +524,413 @@ def write_limits(folder, limits, streams):
     write_lines(os.path.join(folder, "config.hex"), [f"{address:03X}{data:08X}" for address, data in writes])
     write_lines(os.path.join(folder, "start.hex"), [f"{LIMITS_START:04X}"])
     print(f"wrote {folder}", flush=True)
+
+
+# The acquisition case (release 1.1) starts every group at a start phase that
+# the lock survey (model/lock_survey.py) finds falsely locked in release 1.0,
+# first from reset and again after a core reset taken in mid-acquisition.
+# Between the two each group restarts with the loop open and the velocity
+# feedback on, the loop is closed while the converter clocks stand still, and
+# the feedback is turned off in a second such stop after the false-lock
+# step, before any group has locked. Group CONVERTER_GROUP takes
+# a converter reset early in the first acquisition, and a noise burst ends
+# the second once every group has locked. Word numbers below are lines of
+# adcN.hex.
+ACQUISITION_SEEDS = [12, 16, 10, 3]
+START_VARIANT = 6
+START_SHIFTS = [2, 6, 7, 5]
+CONVERTER_GROUP = 1
+CONVERTER_ASSERT = 200
+CONVERTER_RELEASE = 257
+CONVERTER_FIRST = CONVERTER_ASSERT - 10
+HOLD = 880
+RELEASE = 940
+LOOP_VARIANT = 6
+LOOP_SHIFTS = [2, 6, 8, 2]
+OPEN_FRAMES = 200
+STOP = RELEASE + LOOP_VARIANT + OPEN_FRAMES + 3
+LOOP_FIRST = 8 * (STOP - 3) - 6
+VELOCITY_STOP = RELEASE + LOOP_VARIANT + 623
+CORE_RESET = RELEASE + LOOP_VARIANT + 681
+RESTART = CORE_RESET + 2
+RESTART_SHIFTS = [2, 1, 12, 0]
+BURST_START = RESTART + 900
+BURST_WORDS = 440
+BURST_NOISE = 12.0
+ACQUISITION_WORDS = BURST_START + BURST_WORDS + 160
+CANDIDATES = 16
+
+# A released converter refuses 3 words in reset and loses 3 in its exchange
+CONVERTER_REFUSED = 6
+
+# Lock windows that a group must hold locked before its segment ends
+LOCKED_MARGIN = 3
+
+
+class LoopClosing(Partition):
+    """Partition whose loop closes at the event in position 8 * frame + track = first_closed,
+    and whose velocity feedback, on at first, is off from run cycle velocity_off on"""
+
+    def __init__(self, config, first_closed, velocity_off):
+        self.first_closed = first_closed
+        self.velocity_off = velocity_off
+        self.snapshot = None
+        super().__init__(config)
+
+    def event(self, track, frame, *rest):
+        self.config.loop = 8 * frame + track >= self.first_closed
+        return super().event(track, frame, *rest)
+
+    # F and R as they stand after the last run cycle before the feedback turns off
+    def advance(self, cycle, correction, head_velocity):
+        self.config.velocity = cycle < self.velocity_off
+        super().advance(cycle, correction, head_velocity)
+        if cycle == self.velocity_off - 1:
+            self.snapshot = (self.freq, self.skew_rate)
+
+
+def acquisition_config(loop, velocity=False):
+    return LoopConfig(loop=loop, lms=True, gain=True, velocity=velocity, hop_windows=HOP)
+
+
+def loop_closing(config, first_closed, first_number):
+    # When the converter clocks stop after rising edge VELOCITY_STOP, the partitions
+    # have taken the words up to VELOCITY_STOP - 3, so the feedback turns off with
+    # the frame of word VELOCITY_STOP - 2
+    velocity_off = 8 * (VELOCITY_STOP - 2 - first_number)
+    return LoopClosing(config, first_closed - 8 * first_number, velocity_off)
+
+
+def acquisition_run(job):
+    # Streams and lock windows of the words taken, numbered as in adcN.hex, the count
+    # of windows without lock at the end, and for set L the snapshot of F and R. The
+    # last two words may leave their symbols in the pipeline, so they count for nothing.
+    words, numbers, first_closed = job
+    if first_closed is None:
+        partition = Partition(acquisition_config(True))
+    else:
+        partition = loop_closing(acquisition_config(False, True), first_closed, numbers[0])
+    streams = [[] for _ in range(TRACKS)]
+    windows = []
+    for number, word in zip(numbers[:-2], words[:-2]):
+        closed = partition.events // LOCK_WINDOW
+        hops = partition.hops
+        partition.step_frame(word, streams)
+        if partition.events // LOCK_WINDOW != closed:
+            windows.append((number, partition.locked, partition.hops - hops))
+    return streams, windows, (partition.unlocked_windows, getattr(partition, "snapshot", None))
+
+
+def false_lock_1_0(job):
+    # The survey's test: not locked after its frame count, without the step
+    words, first_closed, first_number = job
+    if first_closed is None:
+        return not lock_survey.run_start(words, 0)[1]
+    partition = loop_closing(LoopConfig(lms=True, gain=True, velocity=True), first_closed, first_number)
+    partition.run(words[:(first_closed - 8 * first_number) // 8 + 1 + lock_survey.FRAMES])
+    return not partition.locked
+
+
+def first_lock(windows):
+    return next((number for number, locked, _ in windows if locked), None)
+
+
+def acquisition_words(stimulus):
+    # Start-up words, the open-loop restart from RELEASE, the restart from RESTART
+    words = []
+    for group, seed in enumerate(ACQUISITION_SEEDS):
+        source = stimulus[seed]
+        start = source[START_SHIFTS[group]:][:RELEASE]
+        loop = source[LOOP_SHIFTS[group]:][:RESTART - RELEASE]
+        restart = source[RESTART_SHIFTS[group]:][:ACQUISITION_WORDS - RESTART]
+        words.append(start + loop + restart)
+
+    # Noise on every sample of the burst, clipped to 8 bits
+    for group, seed in enumerate(ACQUISITION_SEEDS):
+        noise = gaussian(random.Random(f"burst:{seed}"), TRACKS * BURST_WORDS)
+        for index in range(BURST_WORDS):
+            word = words[group][BURST_START + index]
+            noisy = 0
+            for track in range(TRACKS):
+                value = (word >> (8 * track)) & 0xFF
+                value = value - 256 if value & 0x80 else value
+                value = int(round(value + BURST_NOISE * noise[TRACKS * index + track]))
+                noisy |= (max(-128, min(127, value)) & 0xFF) << (8 * track)
+            words[group][BURST_START + index] = noisy
+    return words
+
+
+def acquisition_jobs(words):
+    # One job per set, group and variant or candidate
+    jobs = {}
+    for group in range(GROUPS):
+        for variant in range(VARIANTS):
+            numbers = list(range(variant, HOLD))
+            jobs[("", group, variant)] = (numbers, None)
+            numbers = list(range(RESTART + variant, ACQUISITION_WORDS))
+            jobs[("R", group, variant)] = (numbers, None)
+        for candidate in range(CANDIDATES):
+            numbers = list(range(RELEASE + LOOP_VARIANT, CORE_RESET))
+            jobs[("L", group, candidate)] = (numbers, LOOP_FIRST + candidate)
+
+    # The converter reset leaves out the words from the one after the last taken to
+    # the first one taken after the release
+    resumed = CONVERTER_RELEASE + CONVERTER_REFUSED
+    for candidate in range(CANDIDATES):
+        last = CONVERTER_FIRST + candidate
+        numbers = list(range(START_VARIANT, last + 1)) + list(range(resumed, HOLD))
+        jobs[("C", CONVERTER_GROUP, candidate)] = (numbers, None)
+    return {key: ([words[key[1]][n] for n in numbers], numbers, first_closed)
+            for key, (numbers, first_closed) in jobs.items()}
+
+
+def acquisition_starts(stimulus):
+    # Stimulus start of every variant or candidate, as in the survey's table
+    starts = {}
+    for group, seed in enumerate(ACQUISITION_SEEDS):
+        for index in range(VARIANTS):
+            starts[("", group, index)] = (seed, START_SHIFTS[group] + index, None)
+            starts[("R", group, index)] = (seed, RESTART_SHIFTS[group] + index, None)
+            starts[("L", group, index)] = (seed, LOOP_SHIFTS[group] + LOOP_VARIANT, LOOP_FIRST + index)
+        if group == CONVERTER_GROUP:
+            for index in range(CANDIDATES):
+                starts[("C", group, index)] = (seed, START_SHIFTS[group] + START_VARIANT, None)
+    return starts
+
+
+def check_acquisition(results, flags, starts):
+    # Hold each set to what its part of the run must show
+    def fail(key, message):
+        raise ValueError(f"acquisition set '{key[0] or 'start-up'}' group {key[1]} index {key[2]}: {message}")
+
+    window_words = LOCK_WINDOW * 5 // (4 * TRACKS)
+    for group in range(GROUPS):
+        for key, end in (((("", group, START_VARIANT)), HOLD), (("R", group, 1), BURST_START),
+                         (("R", group, 2), BURST_START)):
+            _, windows, _ = results[key]
+            seed, start, _ = starts[key]
+            locked = first_lock(windows)
+            if not flags[key] or start > 15:
+                fail(key, f"start {start} of seed {seed} is not a release 1.0 false lock of the survey")
+            if sum(hops for _, _, hops in windows) == 0:
+                fail(key, "locks without the false-lock step")
+            if locked is None or locked > end - 2 - LOCKED_MARGIN * window_words:
+                fail(key, f"locks at word {locked}, too late before word {end}")
+
+        # The burst must unlock a locked group for long enough that a step would follow
+        for variant in (1, 2):
+            key = ("R", group, variant)
+            _, windows, _ = results[key]
+            run = longest = 0
+            for number, locked, _ in windows:
+                if number >= BURST_START:
+                    run = 0 if locked else run + 1
+                    longest = max(longest, run)
+            if longest < HOP_WINDOWS + 1:
+                fail(key, f"the burst leaves only {longest} windows in a row without lock")
+
+        # Windows that count with the loop open would bring the step forward, and F must
+        # differ from 0 when it is read, so that a step that clears it shows
+        for candidate in range(CANDIDATES):
+            key = ("L", group, candidate)
+            _, windows, (count, snapshot) = results[key]
+            close = (LOOP_FIRST + candidate) // 8
+            opened = [window for window in windows if window[0] < close]
+            after = [window for window in windows if window[0] >= close]
+            if any(locked for _, locked, _ in opened) or len(opened) < 3:
+                fail(key, f"{len(opened)} windows with the loop open, or one of them locked")
+            if any(locked for _, locked, _ in after):
+                fail(key, "locks before the core reset")
+            if [hops for _, _, hops in after[:HOP_WINDOWS + 1]] != [0] * (HOP_WINDOWS - 1) + [1, 0]:
+                fail(key, "does not step at the tenth window after the loop closed, and then only")
+            if after[HOP_WINDOWS - 1][0] > VELOCITY_STOP - 3 or count == 0:
+                fail(key, f"the stop at word {VELOCITY_STOP} comes before the step, "
+                          f"or the core reset finds a count of {count}")
+            if snapshot is None or snapshot[0] == 0:
+                fail(key, f"F and R read {snapshot} at the stop")
+            if not flags[key]:
+                fail(key, "locks in release 1.0 once the loop is closed")
+
+    for candidate in range(CANDIDATES):
+        key = ("C", CONVERTER_GROUP, candidate)
+        _, windows, _ = results[key]
+        last = CONVERTER_FIRST + candidate
+        before = [window for window in windows if window[0] <= last]
+        after = [window for window in windows if window[0] > last]
+        if not before or any(locked for _, locked, _ in before):
+            fail(key, "no unlocked window before the converter reset")
+        if sum(hops for _, _, hops in after) == 0:
+            fail(key, "no false-lock step after the converter reset")
+        # The last words taken lie just before the reset, so those candidates must lock in time
+        locked = first_lock(windows)
+        if CONVERTER_ASSERT - 3 <= last < CONVERTER_ASSERT:
+            if locked is None or locked > HOLD - 2 - LOCKED_MARGIN * window_words:
+                fail(key, f"locks at word {locked}, too late before word {HOLD}")
+
+
+def acquisition_schedule():
+    return [START_VARIANT, CONVERTER_GROUP, CONVERTER_ASSERT, CONVERTER_RELEASE, CONVERTER_FIRST, HOLD,
+            RELEASE, LOOP_VARIANT, STOP, LOOP_FIRST, acquisition_config(False, True).control(),
+            acquisition_config(True, True).control(), CORE_RESET, RESTART, BURST_START, BURST_WORDS,
+            VELOCITY_STOP, acquisition_config(True).control()]
+
+
+def write_acquisition(offsets):
+    started = time.time()
+    folder = os.path.join(CASES, "acquisition")
+    stimulus = {seed: group_words(seed, ACQUISITION_WORDS + 2 * VARIANTS + lock_survey.FRAMES)
+                for seed in ACQUISITION_SEEDS}
+    words = acquisition_words(stimulus)
+    jobs = acquisition_jobs(words)
+    starts = acquisition_starts(stimulus)
+
+    # The release 1.0 test of every distinct start, with the loop closing for set L
+    tests = sorted({(seed, start, closed) for seed, start, closed in starts.values()},
+                   key=lambda item: (item[0], item[1], -1 if item[2] is None else item[2]))
+    print(f"acquisition: {len(jobs)} partition runs and {len(tests)} release 1.0 runs on 2 processes", flush=True)
+    with Pool(2) as pool:
+        outcome = pool.map(acquisition_run, list(jobs.values()), chunksize=4)
+        tested = pool.map(false_lock_1_0, [(stimulus[seed][start:], closed, RELEASE + LOOP_VARIANT)
+                                           for seed, start, closed in tests])
+    results = dict(zip(jobs, outcome))
+    false_locks = dict(zip(tests, tested))
+    flags = {key: false_locks[start] for key, start in starts.items()}
+    for key, (streams, windows, _) in results.items():
+        if max(len(stream) for stream in streams) > SYMBOLS or len(windows) > WINDOW_LINES:
+            raise ValueError(f"acquisition {key}: {max(map(len, streams))} symbols, {len(windows)} windows")
+    check_acquisition(results, flags, starts)
+    print(f"acquisition: model runs done in {time.time() - started:.1f} s", flush=True)
+
+    # Converter words, register writes and the schedule
+    os.makedirs(folder, exist_ok=True)
+    for group in range(GROUPS):
+        write_lines(os.path.join(folder, f"adc{group}.hex"), [f"{word:016X}" for word in words[group]])
+    write_lines(os.path.join(folder, "config.hex"),
+                [f"{address:03X}{data:08X}" for address, data in register_writes(acquisition_config(True), offsets)])
+    write_lines(os.path.join(folder, "schedule.hex"), [f"{value:04X}" for value in acquisition_schedule()])
+
+    # Streams, lock windows and starts of every set
+    for suffix, groups, count in (("", range(GROUPS), VARIANTS), ("R", range(GROUPS), VARIANTS),
+                                  ("L", range(GROUPS), CANDIDATES), ("C", [CONVERTER_GROUP], CANDIDATES)):
+        for group in groups:
+            keys = [(suffix, group, index) for index in range(count)]
+            outcome = [results[key] for key in keys]
+            write_streams(folder, suffix, group, [(streams, windows) for streams, windows, _ in outcome])
+            lines = []
+            for _, windows, _ in outcome:
+                lines.extend(f"{number:04X}{int(locked)}" for number, locked, _ in windows)
+                lines.extend(["FFFF0"] * (WINDOW_LINES - len(windows)))
+            write_lines(os.path.join(folder, f"lock{suffix}_g{group}.hex"), lines)
+            lines = []
+            for key, (_, windows, _) in zip(keys, outcome):
+                seed, start, _ = starts[key]
+                locked = first_lock(windows)
+                steps = sum(hops for _, _, hops in windows)
+                lines.append(f"{seed:02X}{start:02X}{int(flags[key])}{steps:X}"
+                             f"{0xFFFF if locked is None else locked:04X}")
+            write_lines(os.path.join(folder, f"start{suffix}_g{group}.hex"), lines)
+
+            # GROUP_FREQ_N and GROUP_SKEW_N at the second stop, sign-extended
+            if suffix == "L":
+                lines = []
+                for _, _, (_, (freq, rate)) in outcome:
+                    lines.extend([f"{freq & 0xFFFFFFFF:08X}", f"{rate & 0xFFFFFFFF:08X}"])
+                write_lines(os.path.join(folder, f"registersL_g{group}.hex"), lines)
+
+    with open(os.path.join(folder, "README.txt"), "w") as handle:
+        handle.write(ACQUISITION_README.format(**acquisition_values()))
+    print(f"wrote {folder} in {time.time() - started:.1f} s", flush=True)
+
+
+def acquisition_values():
+    return dict(hold=HOLD, seeds=", ".join(map(str, ACQUISITION_SEEDS)),
+                starts=", ".join(str(shift + START_VARIANT) for shift in START_SHIFTS),
+                start_variant=START_VARIANT, converter_group=CONVERTER_GROUP,
+                converter_assert=CONVERTER_ASSERT, converter_release=CONVERTER_RELEASE,
+                resumed=CONVERTER_RELEASE + CONVERTER_REFUSED, converter_first=CONVERTER_FIRST,
+                release=RELEASE, loop_variant=LOOP_VARIANT, loop_first_word=RELEASE + LOOP_VARIANT,
+                stop=STOP, loop_first=LOOP_FIRST, open=acquisition_config(False, True).control(),
+                closed=acquisition_config(True, True).control(), core_reset=CORE_RESET, restart=RESTART,
+                restart_starts=", ".join(str(shift + 2) for shift in RESTART_SHIFTS),
+                velocity_stop=VELOCITY_STOP, feedback_off=acquisition_config(True).control(),
+                burst_start=BURST_START, burst_end=BURST_START + BURST_WORDS - 1, burst_noise=BURST_NOISE,
+                words=ACQUISITION_WORDS, candidates=CANDIDATES, window_lines=WINDOW_LINES)
+
+
+ACQUISITION_README = """\
+Generated by model/gen_cases.py --release 1.1 from the reference model in
+model/. Do not edit these files; run python3 model/gen_cases.py --release 1.1
+to write them again.
+
+The acquisition case starts every group at start phases where release 1.0
+falsely locks (python3 model/lock_survey.py --release 1.0), with loop, LMS
+and gain control on and the registers of config.hex. Groups 0 to 3 run lock
+survey seeds {seeds}. Word numbers are lines of adcN.hex, which hold
+{words} words.
+
+start-up
+  Variant k accepted words k, k+1 and on, as in the other cases, and
+  variant {start_variant} is lock survey start {starts} in groups 0 to 3. The
+  converter of group {converter_group} is held in reset from word {converter_assert} to
+  word {converter_release}, and the words from {resumed} on follow.
+
+loop closing
+  Every converter is held in reset from word {hold}, across a core reset,
+  with CONTROL = 0x{open:X} (loop open, velocity feedback on), and released at
+  word {release}, so that variant {loop_variant} starts from the reset state at word
+  {loop_first_word}. Each converter clock then stands still after its rising edge
+  {stop} while CONTROL = 0x{closed:X} is written, and again after its rising edge
+  {velocity_stop}, after the false-lock step, while GROUP_FREQ_N and
+  GROUP_SKEW_N are read and CONTROL = 0x{feedback_off:X} turns the feedback off. No
+  group locks in this part, so the head values stay 0. A core reset from
+  word {core_reset} falls in mid-acquisition.
+
+restart
+  Variant k starts from the reset state at word {restart} + k, and variant 2
+  is lock survey start {restart_starts} in groups 0 to 3. Words {burst_start} to {burst_end}
+  carry Gaussian noise of {burst_noise:g} LSB on every sample, a burst that unlocks
+  every group for more than 10 windows after it has locked.
+
+The generator checks that each start falsely locks in release 1.0 and that
+in release 1.1 the group takes the false-lock step and then locks before its
+part of the run ends or the burst begins. In loop closing it checks that
+every group steps once, 10 windows after the loop closed, and does not lock
+before the core reset.
+
+Files, one hex number per line
+  adcN.hex, config.hex
+               as tests/cases/README.txt describes
+  schedule.hex start variant, converter group, its reset and release words,
+               first converter candidate, hold word, release word, loop
+               variant, first stop word, first loop candidate, CONTROL
+               open, CONTROL closed, core reset word, restart word, first
+               burst word, burst length in words, second stop word, CONTROL
+               with the feedback off
+  sym_gN.hex, count_gN.hex
+               start-up streams, variant k
+  symC_g{converter_group}.hex, countC_g{converter_group}.hex
+               group {converter_group} in start-up at variant {start_variant}: candidate j took its
+               last word before the converter reset at word {converter_first} + j
+  symL_gN.hex, countL_gN.hex
+               loop closing at variant {loop_variant}: candidate j closes the loop for the
+               events from position {loop_first} + j on, where the event of track t
+               in the frame of word w is at position 8w + t
+  symR_gN.hex, countR_gN.hex
+               restart streams, variant k
+  registersL_gN.hex
+               lines 2j and 2j + 1: GROUP_FREQ_N and GROUP_SKEW_N (8 digits)
+               at the second stop in loop closing, candidate j
+  lock_gN.hex, lockC_g{converter_group}.hex, lockL_gN.hex, lockR_gN.hex
+               line v*{window_lines} + w is lock window w of variant or candidate v:
+               the word (4 digits) whose frame held its 256th event, then the
+               lock flag after it (1 digit); unused lines are FFFF0
+  start_gN.hex, startC_g{converter_group}.hex, startL_gN.hex, startR_gN.hex
+               line v: seed (2 digits), stimulus start (2 digits), 1 if that
+               start falsely locks in release 1.0 (the lock survey's test,
+               with the loop closing as in the case for set L), the
+               false-lock steps in its part of the run, and the word of the
+               first lock (4 digits, FFFF for none)
+"""
 
 
 if __name__ == "__main__":

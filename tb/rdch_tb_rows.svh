@@ -7,15 +7,16 @@
   localparam int CONFIG_LINES = 1024;
 
   // Streams that a lane can follow
+  localparam int SETS = 4;
   localparam int SET_FIRST = 0;
   localparam int SET_SECOND = 1;
+  localparam int SET_THIRD = 2;
+  localparam int SET_FOURTH = 3;
   localparam int OPEN_END = 32'h7FFFFFFF;
 
-  // Expected streams, a 1 in bit 8 marks an entry that no file filled
-  logic [8:0] stream0 [0:4*GROUP_SYMBOLS-1];
-  logic [8:0] stream1 [0:4*GROUP_SYMBOLS-1];
-  logic [31:0] count0 [0:4*VARIANTS*8-1];
-  logic [31:0] count1 [0:4*VARIANTS*8-1];
+  // Expected streams of every set, a 1 in bit 8 marks an entry that no file filled
+  logic [8:0] stream_data [0:SETS*4*GROUP_SYMBOLS-1];
+  logic [31:0] stream_count [0:SETS*4*VARIANTS*8-1];
   logic [31:0] count_line [0:0];
   logic [256:0] rows_expected [0:ROWS_EXPECTED-1];
   int rows_expected_count;
@@ -45,6 +46,12 @@
   int group_k [SEGMENTS][4];
   bit group_k_known [SEGMENTS][4];
   int group_k_expected [SEGMENTS][4];
+
+  // A set of candidates is indexed by something other than the start-up variant,
+  // so its index is found from its own lanes alone.
+  bit set_candidates [SETS];
+  int set_k [SETS][4];
+  bit set_k_known [SETS][4];
   int lane_checks;
   int lanes_beyond_stream;
 
@@ -72,40 +79,38 @@
     return lines;
   endfunction
 
-  task automatic load_stream(input int set, input string symbol_prefix, input string count_prefix);
+  task automatic clear_stream(input int set);
+    for (int i = 0; i < 4 * GROUP_SYMBOLS; i++) begin
+      stream_data[set * 4 * GROUP_SYMBOLS + i] = 9'h100;
+    end
+    for (int i = 0; i < 4 * VARIANTS * 8; i++) begin
+      stream_count[set * 4 * VARIANTS * 8 + i] = 0;
+    end
+  endtask
+
+  task automatic load_group_stream(input int set, input int group, input string symbol_prefix,
+                                   input string count_prefix);
     string path;
     int base;
-    for (int i = 0; i < 4 * GROUP_SYMBOLS; i++) begin
-      if (set == 0) begin
-        stream0[i] = 9'h100;
-      end else begin
-        stream1[i] = 9'h100;
-      end
+    path = case_file($sformatf("%s_g%0d.hex", symbol_prefix, group));
+    void'(file_lines(path));
+    base = (set * 4 + group) * GROUP_SYMBOLS;
+    $readmemh(path, stream_data, base, base + GROUP_SYMBOLS - 1);
+    if (stream_data[base + GROUP_SYMBOLS - 1][8]) begin
+      fail_now($sformatf("%s holds fewer than %0d symbols", path, GROUP_SYMBOLS));
     end
+    path = case_file($sformatf("%s_g%0d.hex", count_prefix, group));
+    if (file_lines(path) != VARIANTS * 8) begin
+      fail_now($sformatf("%s does not hold %0d counts", path, VARIANTS * 8));
+    end
+    base = (set * 4 + group) * VARIANTS * 8;
+    $readmemh(path, stream_count, base, base + VARIANTS * 8 - 1);
+  endtask
+
+  task automatic load_stream(input int set, input string symbol_prefix, input string count_prefix);
+    clear_stream(set);
     for (int g = 0; g < 4; g++) begin
-      path = case_file($sformatf("%s_g%0d.hex", symbol_prefix, g));
-      void'(file_lines(path));
-      base = g * GROUP_SYMBOLS;
-      if (set == 0) begin
-        $readmemh(path, stream0, base, base + GROUP_SYMBOLS - 1);
-        if (stream0[base + GROUP_SYMBOLS - 1][8]) begin
-          fail_now($sformatf("%s holds fewer than %0d symbols", path, GROUP_SYMBOLS));
-        end
-      end else begin
-        $readmemh(path, stream1, base, base + GROUP_SYMBOLS - 1);
-        if (stream1[base + GROUP_SYMBOLS - 1][8]) begin
-          fail_now($sformatf("%s holds fewer than %0d symbols", path, GROUP_SYMBOLS));
-        end
-      end
-      path = case_file($sformatf("%s_g%0d.hex", count_prefix, g));
-      if (file_lines(path) != VARIANTS * 8) begin
-        fail_now($sformatf("%s does not hold %0d counts", path, VARIANTS * 8));
-      end
-      if (set == 0) begin
-        $readmemh(path, count0, g * VARIANTS * 8, g * VARIANTS * 8 + VARIANTS * 8 - 1);
-      end else begin
-        $readmemh(path, count1, g * VARIANTS * 8, g * VARIANTS * 8 + VARIANTS * 8 - 1);
-      end
+      load_group_stream(set, g, symbol_prefix, count_prefix);
     end
   endtask
 
@@ -128,7 +133,7 @@
     string path;
     int lines;
     case_name = name;
-    phase($sformatf("load case %s", name));
+    phase($sformatf("load case %s from %s", name, case_root));
 
     // converter words
     for (int i = 0; i < 4 * ADC_WORDS; i++) begin
@@ -182,15 +187,11 @@
   function automatic int symbol(input int set, input int group, input int k, input int track, input int index);
     int count;
     logic [8:0] value;
-    count = (set == 0) ? count0[(group * VARIANTS + k) * 8 + track] : count1[(group * VARIANTS + k) * 8 + track];
+    count = stream_count[((set * 4 + group) * VARIANTS + k) * 8 + track];
     if (index < 0 || index >= count || index >= STREAM_LENGTH) begin
       return -1;
     end
-    if (set == 0) begin
-      value = stream0[group * GROUP_SYMBOLS + (k * 8 + track) * STREAM_LENGTH + index];
-    end else begin
-      value = stream1[group * GROUP_SYMBOLS + (k * 8 + track) * STREAM_LENGTH + index];
-    end
+    value = stream_data[(set * 4 + group) * GROUP_SYMBOLS + (k * 8 + track) * STREAM_LENGTH + index];
     return int'(value[7:0]);
   endfunction
 
@@ -202,6 +203,15 @@
       for (int g = 0; g < 4; g++) begin
         group_k_known[s][g] = 0;
         group_k_expected[s][g] = -1;
+      end
+    end
+    for (int i = 0; i < SETS * 4 * VARIANTS * 8; i++) begin
+      stream_count[i] = 0;
+    end
+    for (int set = 0; set < SETS; set++) begin
+      set_candidates[set] = 0;
+      for (int g = 0; g < 4; g++) begin
+        set_k_known[set][g] = 0;
       end
     end
     lane_checks = 0;
@@ -266,8 +276,9 @@
     return (row + b - offset) & 16'hFFFF;
   endfunction
 
-  // Find which start-up variant a group's lanes follow in one segment
-  function automatic void find_variant(input int seg, input int group);
+  // Find which start-up variant a group's lanes follow in one segment, or with
+  // set given, which candidate of that set its lanes follow
+  function automatic void find_variant(input int seg, input int group, input int set = -1);
     int mismatches [VARIANTS];
     int compared [VARIANTS];
     int seen;
@@ -300,6 +311,9 @@
         if (r < 0) begin
           continue;
         end
+        if (set < 0 ? set_candidates[rules[r].set] : rules[r].set != set) begin
+          continue;
+        end
         got = int'(row_data[i][8 * (8 * group + t) +: 8]);
         /* verilator unroll_disable */
         for (int k = 0; k < VARIANTS; k++) begin
@@ -325,8 +339,13 @@
       end
     end
     if (best >= 0) begin
-      note($sformatf("segment %0d group %0d follows start-up variant k = %0d (%0d lanes compared)%s",
-                     seg, group, best, compared[best], others.len() > 0 ? {", also matches", others} : ""));
+      if (set < 0) begin
+        note($sformatf("segment %0d group %0d follows start-up variant k = %0d (%0d lanes compared)%s",
+                       seg, group, best, compared[best], others.len() > 0 ? {", also matches", others} : ""));
+      end else begin
+        note($sformatf("segment %0d group %0d follows candidate %0d of stream set %0d (%0d lanes compared)%s",
+                       seg, group, best, set, compared[best], others.len() > 0 ? {", also matches", others} : ""));
+      end
       check(1, "");
     end else begin
       best = 0;
@@ -335,8 +354,18 @@
           best = k;
         end
       end
-      check(0, $sformatf("segment %0d group %0d matches no start-up variant (nearest k = %0d, %0d of %0d lanes wrong)",
-                         seg, group, best, mismatches[best], compared[best]));
+      if (set < 0) begin
+        check(0, $sformatf("segment %0d group %0d matches no start-up variant (nearest k = %0d, %0d of %0d lanes wrong)",
+                           seg, group, best, mismatches[best], compared[best]));
+      end else begin
+        check(0, $sformatf("segment %0d group %0d matches no candidate of stream set %0d (nearest %0d, %0d of %0d lanes wrong)",
+                           seg, group, set, best, mismatches[best], compared[best]));
+      end
+    end
+    if (set >= 0) begin
+      set_k[set][group] = best;
+      set_k_known[set][group] = 1;
+      return;
     end
 
     // hold the variant to the one that the reset rules give, where known
@@ -382,14 +411,14 @@
     bit uses_group [SEGMENTS][4];
     string first_error;
 
-    // decide the variants
+    // decide the variants, and the candidates of candidate sets
     for (int s = 0; s < SEGMENTS; s++) begin
       for (int g = 0; g < 4; g++) begin
         uses_group[s][g] = 0;
       end
     end
     for (int i = 0; i < rule_count; i++) begin
-      if (rules[i].seg < SEGMENTS) begin
+      if (rules[i].seg < SEGMENTS && !set_candidates[rules[i].set]) begin
         uses_group[rules[i].seg][rules[i].lane / 8] = 1;
       end
     end
@@ -402,6 +431,16 @@
             find_variant(s, g);
           end
         end
+      end
+    end
+    for (int i = 0; i < rule_count; i++) begin
+      if (rules[i].seg < SEGMENTS && set_candidates[rules[i].set] && !set_k_known[rules[i].set][rules[i].lane / 8]) begin
+        if (!seg_base_known[rules[i].seg]) begin
+          check(0, $sformatf("segment %0d has lane rules but no row numbering", rules[i].seg));
+        end else begin
+          find_variant(rules[i].seg, rules[i].lane / 8, rules[i].set);
+        end
+        set_k_known[rules[i].set][rules[i].lane / 8] = 1;
       end
     end
 
@@ -429,7 +468,7 @@
         end
         group = lane / 8;
         track = lane % 8;
-        k = group_k[row_seg_of[i]][group];
+        k = set_candidates[rules[r].set] ? set_k[rules[r].set][group] : group_k[row_seg_of[i]][group];
         index = symbol_index(row, b, rules[r].offset);
         got = int'(row_data[i][8 * lane +: 8]);
         expected = symbol(rules[r].set, group, k, track, index);

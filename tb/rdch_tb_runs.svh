@@ -648,8 +648,12 @@
 
   // adc_reset: each converter reset alone, short then long
 
+  // +groups names one or more pairs of groups, separated by commas. In each pair
+  // the first group takes the short reset and the second the long one.
   task automatic run_adc_reset();
     string order;
+    string pair;
+    int pairs;
     int groups [2];
     real lengths [2];
     int level;
@@ -664,14 +668,17 @@
     if (!$value$plusargs("groups=%s", order)) begin
       order = "01";
     end
-    if (order.len() != 2 || order[0] < 8'd48 || order[0] > 8'd51 || order[1] < 8'd48 || order[1] > 8'd51
-        || order[0] == order[1]) begin
-      fail_now($sformatf("+groups=%s must name two different groups", order));
+    pairs = (order.len() + 1) / 3;
+    for (int p = 0; p < pairs; p++) begin
+      pair = order.substr(3 * p, 3 * p + 1);
+      if ((p < pairs - 1 && order[3 * p + 2] != 8'd44) || pair[0] < 8'd48 || pair[0] > 8'd51 || pair[1] < 8'd48
+          || pair[1] > 8'd51 || pair[0] == pair[1]) begin
+        fail_now($sformatf("+groups=%s must name pairs of two different groups, separated by commas", order));
+      end
     end
-    groups[0] = order[0] - 8'd48;
-    groups[1] = order[1] - 8'd48;
-    lengths[0] = (groups[0] % 2 == 0) ? 2.5 : ADC_PERIOD;
-    lengths[1] = (groups[0] % 2 == 0) ? 400.0 : 1000.0;
+    if (order.len() != 3 * pairs - 1) begin
+      fail_now($sformatf("+groups=%s must name pairs of two different groups, separated by commas", order));
+    end
     start_up("base", 1, 1);
     wait_rows(0, 100, 20000.0, "after start-up");
 
@@ -679,20 +686,27 @@
     reg_write(REG_GROUP_STATUS, 32'h04040404);
     reg_expect(REG_GROUP_STATUS, 0, "GROUP_STATUS after clearing", 32'h06060606);
 
-    for (int step = 0; step < 2; step++) begin
-      group = groups[step];
+    for (int step = 0; step < 2 * pairs; step++) begin
+      if (step % 2 == 0) begin
+        pair = order.substr(3 * (step / 2), 3 * (step / 2) + 1);
+        groups[0] = pair[0] - 8'd48;
+        groups[1] = pair[1] - 8'd48;
+        lengths[0] = (groups[0] % 2 == 0) ? 2.5 : ADC_PERIOD;
+        lengths[1] = (groups[0] % 2 == 0) ? 400.0 : 1000.0;
+      end
+      group = groups[step % 2];
       read_lost_words(lost_before);
       read_level(level);
       for (int t = 0; t < 8; t++) begin
         lane_close(8 * group + t, 0, level);
       end
 
-      phase($sformatf("assert adc_rst_n%0d for %0.1f ns", group, lengths[step]));
+      phase($sformatf("assert adc_rst_n%0d for %0.1f ns", group, lengths[step % 2]));
       @(negedge adc_clk[group]);
       #1.0;
       adc_rst_n[group] = 1'b0;
       index_asserted = adc_index[group];
-      if (lengths[step] > 100.0) begin
+      if (lengths[step % 2] > 100.0) begin
         #150.0;
         reg_read(REG_GROUP_STATUS, status);
         for (int n = 0; n < 4; n++) begin
@@ -700,11 +714,11 @@
                 $sformatf("GROUP_STATUS %08h during the reset of converter %0d: converter-in-reset of group %0d is %0d",
                           status, group, n, status[8 * n + 1]));
         end
-        #(lengths[step] - 150.0 - 8.0);
+        #(lengths[step % 2] - 150.0 - 8.0);
         @(negedge adc_clk[group]);
         #1.0;
       end else begin
-        #(lengths[step]);
+        #(lengths[step % 2]);
       end
 
       // the next converter word simply follows on the first edge after the release
@@ -757,7 +771,7 @@
       expected_lost = (edges_in_reset == 0) ? 4 : 3;
       check(lost_after[group] - lost_before[group] == expected_lost,
             $sformatf("converter %0d lost %0d words in the exchange after a %0.1f ns reset with %0d edges inside, expected %0d",
-                      group, lost_after[group] - lost_before[group], lengths[step], edges_in_reset, expected_lost));
+                      group, lost_after[group] - lost_before[group], lengths[step % 2], edges_in_reset, expected_lost));
     end
     expect_no_restart();
 

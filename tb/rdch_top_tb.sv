@@ -218,6 +218,14 @@ module rdch_top_tb;
   int adc_index [4];
   bit adc_running [4];
   realtime adc_edge_time [4];
+
+  // A converter that reaches word adc_pause_index holds its clock low for
+  // adc_pause_ns more after the falling edge that presents that word, as a
+  // converter that stops would.
+  int adc_pause_index [4];
+  real adc_pause_ns;
+  bit adc_paused [4];
+  realtime adc_resume_time [4];
   bit case_loaded;
   bit stimulus_exhausted;
 
@@ -239,15 +247,21 @@ module rdch_top_tb;
   initial begin : converter_clocks
     longint edge_count [4];
     real next_edge [4];
+    real delay [4];
     int group;
     adc_phase = '{0.0, 1.6, 3.1, 5.4};
+    adc_pause_ns = 0.0;
     for (int n = 0; n < 4; n++) begin
       adc_clk[n] = 1'b0;
       adc_data[n] = '0;
       adc_index[n] = 0;
       adc_running[n] = 0;
       adc_edge_time[n] = 0.0;
+      adc_pause_index[n] = -1;
+      adc_paused[n] = 0;
+      adc_resume_time[n] = 0.0;
       edge_count[n] = 0;
+      delay[n] = 0.0;
       next_edge[n] = adc_phase[n];
     end
     forever begin
@@ -266,9 +280,15 @@ module rdch_top_tb;
         end
       end else if (adc_running[group]) begin
         adc_data[group] = converter_word(group, adc_index[group]);
+        if (adc_index[group] == adc_pause_index[group]) begin
+          delay[group] += adc_pause_ns;
+          adc_pause_index[group] = -1;
+          adc_paused[group] = 1;
+          adc_resume_time[group] = $realtime + adc_pause_ns + ADC_PERIOD / 2.0;
+        end
       end
       edge_count[group]++;
-      next_edge[group] = adc_phase[group] + edge_count[group] * ADC_PERIOD / 2.0;
+      next_edge[group] = adc_phase[group] + delay[group] + edge_count[group] * ADC_PERIOD / 2.0;
     end
   end
 
@@ -371,6 +391,7 @@ module rdch_top_tb;
   `include "rdch_tb_axi.svh"
   `include "rdch_tb_rows.svh"
   `include "rdch_tb_runs.svh"
+  `include "rdch_tb_acquisition.svh"
 
   // Watchdog
   initial begin : watchdog
@@ -404,8 +425,13 @@ module rdch_top_tb;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
+    // A release's own cases come from the bench define CASE_ROOT
     if (!$value$plusargs("case_root=%s", case_root)) begin
+`ifdef CASE_ROOT
+      case_root = `CASE_ROOT;
+`else
       case_root = "tests/cases";
+`endif
     end
     case (test_name)
       "workload": run_workload();
@@ -419,6 +445,7 @@ module rdch_top_tb;
       "turnaround": run_turnaround();
       "velocity": run_velocity();
       "registers": run_registers();
+      "acquisition": run_acquisition();
       default: fail_now($sformatf("unknown test '%s'", test_name));
     endcase
     if (rows_minimum > 0) begin

@@ -72,7 +72,9 @@ eco-patch-rdch_group: eco-synth-rdch_group eco-rdch_group
 
 # Placement and repair of the patch, the flow's routing and fill, a repair
 # round on the parasitics extracted from that routing with only the changed
-# cells' nets routed again, then the final report and GDS
+# cells' nets routed again, then the final report and GDS. The repair round
+# limits setup repair to sizing in the script's hook, RDCH_ECO_HOLD_TCL, which
+# eco_functional.tcl sources right after the constraints.
 ECO_ACQ_GROUP_LOGS = $(FLOW_BUILD)/rdch_group/logs/asap7/rdch_group/acq
 
 # The top's wires over the partition become routing blockages, so the
@@ -98,9 +100,10 @@ eco-acquisition-rdch_group: eco-patch-rdch_group eco-blockages-rdch_group
 	    FLOW_VARIANT=acq SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_fill acq_route "" \
 	    FLOW_VARIANT=acq do-5_3_fillcell do-5_route do-5_route.sdc
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/eco_functional.tcl" \
+	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/rdch_group/eco_repair_sizing.tcl" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_repair \
 	    RDCH_ECO_INPUT=5_route RDCH_ECO_SPEF=extract RDCH_ECO_PATCH=/dev/null \
+	    RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_group/eco_repair_sizing.tcl \
 	    RDCH_ECO_LOG=$(ECO_ACQ_GROUP_LOGS)/eco_repair.log RDCH_ECO_SETUP_MARGIN=10 RDCH_ECO_HOLD_MARGIN=10
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_final acq_repair "" FLOW_VARIANT=acq do-6_report do-gds
 

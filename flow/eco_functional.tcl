@@ -148,7 +148,9 @@ foreach name [dict keys $patch_nets] {
 }
 puts "ECO: wires of $rerouted nets removed"
 global_route -end_incremental
-if {$rerouted == 0} {
+# A resized cell's nets can lose their wires to the repair itself, so the
+# router runs whenever a cell changed.
+if {$rerouted == 0 && [llength $changed] == 0} {
     puts "ECO: no net to route"
 } else {
     # Route the removed wires

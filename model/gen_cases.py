@@ -530,9 +530,11 @@ def write_limits(folder, limits, streams):
 # the lock survey (model/lock_survey.py) finds falsely locked in release 1.0,
 # first from reset and again after a core reset taken in mid-acquisition.
 # Between the two each group restarts with the loop open and the velocity
-# feedback on, the loop is closed while the converter clocks stand still, and
-# the feedback is turned off in a second such stop after the false-lock
-# step, before any group has locked. Group CONVERTER_GROUP takes
+# feedback on, and CONTROL is written while the converter clocks stand still:
+# the loop closes, the feedback turns off after the false-lock step, the loop
+# opens after a few windows without lock and closes again, and once groups
+# have locked it opens and closes in front of a fade that keeps them unlocked
+# until they step again. Group CONVERTER_GROUP takes
 # a converter reset early in the first acquisition, and a noise burst ends
 # the second once every group has locked. Word numbers below are lines of
 # adcN.hex.
@@ -551,7 +553,13 @@ OPEN_FRAMES = 200
 STOP = RELEASE + LOOP_VARIANT + OPEN_FRAMES + 3
 LOOP_FIRST = 8 * (STOP - 3) - 6
 VELOCITY_STOP = RELEASE + LOOP_VARIANT + 623
-CORE_RESET = RELEASE + LOOP_VARIANT + 681
+COUNTED_OPEN = VELOCITY_STOP + 31
+COUNTED_CLOSE = COUNTED_OPEN + 100
+LOCKED_OPEN = COUNTED_CLOSE + 640
+LOCKED_CLOSE = LOCKED_OPEN + 80
+FADE_START = LOCKED_CLOSE - 20
+FADE_WORDS = 480
+CORE_RESET = FADE_START + FADE_WORDS + 20
 RESTART = CORE_RESET + 2
 RESTART_SHIFTS = [2, 1, 12, 0]
 BURST_START = RESTART + 900
@@ -566,19 +574,32 @@ CONVERTER_REFUSED = 6
 # Lock windows that a group must hold locked before its segment ends
 LOCKED_MARGIN = 3
 
+# Windows without lock counted when the loop opens the second time
+COUNTED_LEAST = 1
+
+# Groups of each loop candidate that must show the count cleared and the step armed again
+COUNTED_GROUPS_LEAST = 1
+LOCKED_GROUPS_LEAST = 1
+
 
 class LoopClosing(Partition):
-    """Partition whose loop closes at the event in position 8 * frame + track = first_closed,
-    and whose velocity feedback, on at first, is off from run cycle velocity_off on"""
+    """Partition whose loop, open at first, changes state at each event position
+    8 * frame + track in switches, and whose velocity feedback, on at first, is
+    off from run cycle velocity_off on"""
 
-    def __init__(self, config, first_closed, velocity_off):
-        self.first_closed = first_closed
+    def __init__(self, config, switches, velocity_off):
+        self.switches = switches
         self.velocity_off = velocity_off
         self.snapshot = None
+        self.switched = []
         super().__init__(config)
 
+    # The count and the arming as they stand at each change of the loop
     def event(self, track, frame, *rest):
-        self.config.loop = 8 * frame + track >= self.first_closed
+        loop = sum(8 * frame + track >= switch for switch in self.switches) % 2 == 1
+        if loop != self.config.loop:
+            self.switched.append((self.unlocked_windows, self.acquired))
+        self.config.loop = loop
         return super().event(track, frame, *rest)
 
     # F and R as they stand after the last run cycle before the feedback turns off
@@ -593,23 +614,30 @@ def acquisition_config(loop, velocity=False):
     return LoopConfig(loop=loop, lms=True, gain=True, velocity=velocity, hop_windows=HOP)
 
 
-def loop_closing(config, first_closed, first_number):
+def loop_closing(config, switches, first_number):
     # When the converter clocks stop after rising edge VELOCITY_STOP, the partitions
     # have taken the words up to VELOCITY_STOP - 3, so the feedback turns off with
     # the frame of word VELOCITY_STOP - 2
     velocity_off = 8 * (VELOCITY_STOP - 2 - first_number)
-    return LoopClosing(config, first_closed - 8 * first_number, velocity_off)
+    return LoopClosing(config, [switch - 8 * first_number for switch in switches], velocity_off)
+
+
+def loop_switches(candidate):
+    # A CONTROL write in any stop reaches the events at the same distance from the stop
+    return [LOOP_FIRST + candidate + 8 * (stop - STOP)
+            for stop in (STOP, COUNTED_OPEN, COUNTED_CLOSE, LOCKED_OPEN, LOCKED_CLOSE)]
 
 
 def acquisition_run(job):
     # Streams and lock windows of the words taken, numbered as in adcN.hex, the count
-    # of windows without lock at the end, and for set L the snapshot of F and R. The
-    # last two words may leave their symbols in the pipeline, so they count for nothing.
-    words, numbers, first_closed = job
-    if first_closed is None:
+    # of windows without lock at the end, and for set L the snapshot of F and R and the
+    # state at each change of the loop. The last two words may leave their symbols in
+    # the pipeline, so they count for nothing.
+    words, numbers, switches = job
+    if switches is None:
         partition = Partition(acquisition_config(True))
     else:
-        partition = loop_closing(acquisition_config(False, True), first_closed, numbers[0])
+        partition = loop_closing(acquisition_config(False, True), switches, numbers[0])
     streams = [[] for _ in range(TRACKS)]
     windows = []
     for number, word in zip(numbers[:-2], words[:-2]):
@@ -618,7 +646,8 @@ def acquisition_run(job):
         partition.step_frame(word, streams)
         if partition.events // LOCK_WINDOW != closed:
             windows.append((number, partition.locked, partition.hops - hops))
-    return streams, windows, (partition.unlocked_windows, getattr(partition, "snapshot", None))
+    return streams, windows, (partition.unlocked_windows, getattr(partition, "snapshot", None),
+                              getattr(partition, "switched", None))
 
 
 def false_lock_1_0(job):
@@ -626,7 +655,7 @@ def false_lock_1_0(job):
     words, first_closed, first_number = job
     if first_closed is None:
         return not lock_survey.run_start(words, 0)[1]
-    partition = loop_closing(LoopConfig(lms=True, gain=True, velocity=True), first_closed, first_number)
+    partition = loop_closing(LoopConfig(lms=True, gain=True, velocity=True), [first_closed], first_number)
     partition.run(words[:(first_closed - 8 * first_number) // 8 + 1 + lock_survey.FRAMES])
     return not partition.locked
 
@@ -645,18 +674,19 @@ def acquisition_words(stimulus):
         restart = source[RESTART_SHIFTS[group]:][:ACQUISITION_WORDS - RESTART]
         words.append(start + loop + restart)
 
-    # Noise on every sample of the burst, clipped to 8 bits
+    # Noise on every sample of the burst and of the fade, clipped to 8 bits
     for group, seed in enumerate(ACQUISITION_SEEDS):
-        noise = gaussian(random.Random(f"burst:{seed}"), TRACKS * BURST_WORDS)
-        for index in range(BURST_WORDS):
-            word = words[group][BURST_START + index]
-            noisy = 0
-            for track in range(TRACKS):
-                value = (word >> (8 * track)) & 0xFF
-                value = value - 256 if value & 0x80 else value
-                value = int(round(value + BURST_NOISE * noise[TRACKS * index + track]))
-                noisy |= (max(-128, min(127, value)) & 0xFF) << (8 * track)
-            words[group][BURST_START + index] = noisy
+        for name, start, count in (("burst", BURST_START, BURST_WORDS), ("fade", FADE_START, FADE_WORDS)):
+            noise = gaussian(random.Random(f"{name}:{seed}"), TRACKS * count)
+            for index in range(count):
+                word = words[group][start + index]
+                noisy = 0
+                for track in range(TRACKS):
+                    value = (word >> (8 * track)) & 0xFF
+                    value = value - 256 if value & 0x80 else value
+                    value = int(round(value + BURST_NOISE * noise[TRACKS * index + track]))
+                    noisy |= (max(-128, min(127, value)) & 0xFF) << (8 * track)
+                words[group][start + index] = noisy
     return words
 
 
@@ -671,7 +701,7 @@ def acquisition_jobs(words):
             jobs[("R", group, variant)] = (numbers, None)
         for candidate in range(CANDIDATES):
             numbers = list(range(RELEASE + LOOP_VARIANT, CORE_RESET))
-            jobs[("L", group, candidate)] = (numbers, LOOP_FIRST + candidate)
+            jobs[("L", group, candidate)] = (numbers, loop_switches(candidate))
 
     # The converter reset leaves out the words from the one after the last taken to
     # the first one taken after the release
@@ -680,8 +710,8 @@ def acquisition_jobs(words):
         last = CONVERTER_FIRST + candidate
         numbers = list(range(START_VARIANT, last + 1)) + list(range(resumed, HOLD))
         jobs[("C", CONVERTER_GROUP, candidate)] = (numbers, None)
-    return {key: ([words[key[1]][n] for n in numbers], numbers, first_closed)
-            for key, (numbers, first_closed) in jobs.items()}
+    return {key: ([words[key[1]][n] for n in numbers], numbers, switches)
+            for key, (numbers, switches) in jobs.items()}
 
 
 def acquisition_starts(stimulus):
@@ -733,14 +763,14 @@ def check_acquisition(results, flags, starts):
         # differ from 0 when it is read, so that a step that clears it shows
         for candidate in range(CANDIDATES):
             key = ("L", group, candidate)
-            _, windows, (count, snapshot) = results[key]
-            close = (LOOP_FIRST + candidate) // 8
+            _, windows, (count, snapshot, _) = results[key]
+            close, reopen = [switch // 8 for switch in loop_switches(candidate)[:2]]
             opened = [window for window in windows if window[0] < close]
-            after = [window for window in windows if window[0] >= close]
+            after = [window for window in windows if close <= window[0] < reopen]
             if any(locked for _, locked, _ in opened) or len(opened) < 3:
                 fail(key, f"{len(opened)} windows with the loop open, or one of them locked")
             if any(locked for _, locked, _ in after):
-                fail(key, "locks before the core reset")
+                fail(key, "locks before the loop opens again")
             if [hops for _, _, hops in after[:HOP_WINDOWS + 1]] != [0] * (HOP_WINDOWS - 1) + [1, 0]:
                 fail(key, "does not step at the tenth window after the loop closed, and then only")
             if after[HOP_WINDOWS - 1][0] > VELOCITY_STOP - 3 or count == 0:
@@ -750,6 +780,31 @@ def check_acquisition(results, flags, starts):
                 fail(key, f"F and R read {snapshot} at the stop")
             if not flags[key]:
                 fail(key, "locks in release 1.0 once the loop is closed")
+
+    # A count that the open loop cleared shows as a step a full 10 windows after the
+    # loop closed again, and a group that has locked is armed again by the open loop,
+    # so that it steps 10 windows after the loop closed in the fade
+    for candidate in range(CANDIDATES):
+        counted = armed = 0
+        for group in range(GROUPS):
+            key = ("L", group, candidate)
+            _, windows, (_, _, switched) = results[key]
+            switches = [switch // 8 for switch in loop_switches(candidate)]
+            closed = [window for window in windows if window[0] >= switches[2]][:HOP_WINDOWS]
+            if (switched[1][0] >= COUNTED_LEAST and not any(locked for _, locked, _ in closed)
+                    and [hops for _, _, hops in closed] == [0] * (HOP_WINDOWS - 1) + [1]):
+                counted += 1
+            faded = [window for window in windows if window[0] >= switches[4]][:HOP_WINDOWS]
+            if any(locked for _, locked, _ in faded) or [hops for _, _, hops in faded] != [0] * (HOP_WINDOWS - 1) + [1]:
+                fail(key, "does not step at the tenth window after the loop closed in the fade")
+            if faded[-1][0] > CORE_RESET - 3:
+                fail(key, f"the step at word {faded[-1][0]} comes after the core reset")
+            armed += switched[3][1]
+        if counted < COUNTED_GROUPS_LEAST or armed < LOCKED_GROUPS_LEAST:
+            fail(("L", "any", candidate), f"{counted} groups show the count cleared by the open loop "
+                                          f"and {armed} groups have locked when the loop opens before the fade")
+        print(f"acquisition: loop candidate {candidate}: {counted} groups step 10 windows after the loop "
+              f"closed with windows counted, {armed} locked before the fade", flush=True)
 
     for candidate in range(CANDIDATES):
         key = ("C", CONVERTER_GROUP, candidate)
@@ -772,7 +827,8 @@ def acquisition_schedule():
     return [START_VARIANT, CONVERTER_GROUP, CONVERTER_ASSERT, CONVERTER_RELEASE, CONVERTER_FIRST, HOLD,
             RELEASE, LOOP_VARIANT, STOP, LOOP_FIRST, acquisition_config(False, True).control(),
             acquisition_config(True, True).control(), CORE_RESET, RESTART, BURST_START, BURST_WORDS,
-            VELOCITY_STOP, acquisition_config(True).control()]
+            VELOCITY_STOP, acquisition_config(True).control(), COUNTED_OPEN, COUNTED_CLOSE, LOCKED_OPEN,
+            LOCKED_CLOSE, acquisition_config(False).control(), FADE_START, FADE_WORDS]
 
 
 def write_acquisition(offsets):
@@ -830,10 +886,10 @@ def write_acquisition(offsets):
                              f"{0xFFFF if locked is None else locked:04X}")
             write_lines(os.path.join(folder, f"start{suffix}_g{group}.hex"), lines)
 
-            # GROUP_FREQ_N and GROUP_SKEW_N at the second stop, sign-extended
+            # GROUP_FREQ_N and GROUP_SKEW_N where the feedback turns off, sign-extended
             if suffix == "L":
                 lines = []
-                for _, _, (_, (freq, rate)) in outcome:
+                for _, _, (_, (freq, rate), _) in outcome:
                     lines.extend([f"{freq & 0xFFFFFFFF:08X}", f"{rate & 0xFFFFFFFF:08X}"])
                 write_lines(os.path.join(folder, f"registersL_g{group}.hex"), lines)
 
@@ -854,7 +910,11 @@ def acquisition_values():
                 restart_starts=", ".join(str(shift + 2) for shift in RESTART_SHIFTS),
                 velocity_stop=VELOCITY_STOP, feedback_off=acquisition_config(True).control(),
                 burst_start=BURST_START, burst_end=BURST_START + BURST_WORDS - 1, burst_noise=BURST_NOISE,
-                words=ACQUISITION_WORDS, candidates=CANDIDATES, window_lines=WINDOW_LINES)
+                counted_open=COUNTED_OPEN, counted_close=COUNTED_CLOSE, locked_open=LOCKED_OPEN,
+                locked_close=LOCKED_CLOSE, open_off=acquisition_config(False).control(),
+                fade_start=FADE_START, fade_end=FADE_START + FADE_WORDS - 1,
+                words=ACQUISITION_WORDS, candidates=CANDIDATES, window_lines=WINDOW_LINES,
+                counted_least=COUNTED_GROUPS_LEAST, locked_least=LOCKED_GROUPS_LEAST)
 
 
 ACQUISITION_README = """\
@@ -878,12 +938,24 @@ loop closing
   Every converter is held in reset from word {hold}, across a core reset,
   with CONTROL = 0x{open:X} (loop open, velocity feedback on), and released at
   word {release}, so that variant {loop_variant} starts from the reset state at word
-  {loop_first_word}. Each converter clock then stands still after its rising edge
-  {stop} while CONTROL = 0x{closed:X} is written, and again after its rising edge
-  {velocity_stop}, after the false-lock step, while GROUP_FREQ_N and
-  GROUP_SKEW_N are read and CONTROL = 0x{feedback_off:X} turns the feedback off. No
-  group locks in this part, so the head values stay 0. A core reset from
-  word {core_reset} falls in mid-acquisition.
+  {loop_first_word}. Each converter clock then stands still after each of these
+  rising edges while CONTROL is written:
+
+    {stop}   CONTROL = 0x{closed:X} closes the loop
+    {velocity_stop}   after the step, GROUP_FREQ_N and GROUP_SKEW_N are read and
+           CONTROL = 0x{feedback_off:X} turns the feedback off
+    {counted_open}   CONTROL = 0x{open_off:X} opens the loop, with windows without lock
+           counted
+    {counted_close}   CONTROL = 0x{feedback_off:X} closes it again, 10 windows before the
+           next step
+    {locked_open}   CONTROL = 0x{open_off:X} opens the loop of groups that have locked
+    {locked_close}   CONTROL = 0x{feedback_off:X} closes it, and the groups step again
+           10 windows later
+
+  No group locks before the feedback is turned off, so the head values
+  read 0 there. Words {fade_start} to {fade_end} carry noise as the burst
+  below does, so that no group locks again before it steps. A core reset
+  from word {core_reset} falls in mid-acquisition.
 
 restart
   Variant k starts from the reset state at word {restart} + k, and variant 2
@@ -895,7 +967,11 @@ The generator checks that each start falsely locks in release 1.0 and that
 in release 1.1 the group takes the false-lock step and then locks before its
 part of the run ends or the burst begins. In loop closing it checks that
 every group steps once, 10 windows after the loop closed, and does not lock
-before the core reset.
+before the loop opens again, and that every group steps exactly 10 windows
+after the loop closed in the fade. For every candidate, at least
+{counted_least} groups must step exactly 10 windows after the loop closed
+again with windows counted, and at least {locked_least} must have locked
+before the loop opened in front of the fade.
 
 Files, one hex number per line
   adcN.hex, config.hex
@@ -904,8 +980,11 @@ Files, one hex number per line
                first converter candidate, hold word, release word, loop
                variant, first stop word, first loop candidate, CONTROL
                open, CONTROL closed, core reset word, restart word, first
-               burst word, burst length in words, second stop word, CONTROL
-               with the feedback off
+               burst word, burst length in words, feedback stop word, CONTROL
+               with the feedback off, the stop words that open and close
+               the loop with windows counted, the stop words that open and
+               close it after lock, CONTROL open with the feedback off,
+               first fade word, fade length in words
   sym_gN.hex, count_gN.hex
                start-up streams, variant k
   symC_g{converter_group}.hex, countC_g{converter_group}.hex
@@ -919,7 +998,7 @@ Files, one hex number per line
                restart streams, variant k
   registersL_gN.hex
                lines 2j and 2j + 1: GROUP_FREQ_N and GROUP_SKEW_N (8 digits)
-               at the second stop in loop closing, candidate j
+               at the feedback stop in loop closing, candidate j
   lock_gN.hex, lockC_g{converter_group}.hex, lockL_gN.hex, lockR_gN.hex
                line v*{window_lines} + w is lock window w of variant or candidate v:
                the word (4 digits) whose frame held its 256th event, then the

@@ -15,11 +15,11 @@ LOCK_WINDOW = 256
 LOCK_MISSES = 16
 
 # False-lock recovery of release 1.1: until the first lock window with lock
-# since reset, after HOP_WINDOWS lock windows in a row without lock, with the
-# loop closed, the head phase steps by half a symbol (bit 19 of theta flips)
-# and the skew integrator clears, and the frequency and skew rate integrators
-# too unless the velocity feedback is on. Release 1.0 has no such step
-# (LoopConfig.hop_windows = 0).
+# since reset or since the loop was last open, after HOP_WINDOWS lock windows
+# in a row without lock, with the loop closed, the head phase steps by half a
+# symbol (bit 19 of theta flips) and the skew integrator clears, and the
+# frequency and skew rate integrators too unless the velocity feedback is on.
+# Release 1.0 has no such step (LoopConfig.hop_windows = 0).
 HOP_WINDOWS = 10
 HOP_BIT = 1 << 19
 
@@ -269,6 +269,11 @@ class Partition:
                 update[main - 1] = pair
                 update[main + 1] = pair
             self.pending[track].append((frame, update))
+
+        # An open loop clears the count and arms the step again
+        if not config.loop:
+            self.unlocked_windows = 0
+            self.acquired = False
 
         # Lock window
         hop = False

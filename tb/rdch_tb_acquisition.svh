@@ -28,13 +28,20 @@
   localparam int SCHEDULE_BURST_WORDS = 15;
   localparam int SCHEDULE_VELOCITY_STOP = 16;
   localparam int SCHEDULE_CONTROL_FEEDBACK_OFF = 17;
-  localparam int SCHEDULE_LINES = 18;
+  localparam int SCHEDULE_COUNTED_OPEN = 18;
+  localparam int SCHEDULE_COUNTED_CLOSE = 19;
+  localparam int SCHEDULE_LOCKED_OPEN = 20;
+  localparam int SCHEDULE_LOCKED_CLOSE = 21;
+  localparam int SCHEDULE_CONTROL_OPEN_FEEDBACK_OFF = 22;
+  localparam int SCHEDULE_FADE_START = 23;
+  localparam int SCHEDULE_FADE_WORDS = 24;
+  localparam int SCHEDULE_LINES = 25;
 
   // A converter reset with edges inside its pulse loses 3 words in the exchange
   localparam int EXCHANGE_LOST = 3;
 
   // Lock samples, converter stops and rows checked
-  localparam int ACQUISITION_SAMPLES = 4096;
+  localparam int ACQUISITION_SAMPLES = 8192;
   localparam real STOP_NS = 300.0;
   localparam int ACQUISITION_ROWS = 1000;
 
@@ -109,7 +116,7 @@
     end
     load_acquisition_windows(SET_CONVERTER, converter_group, "C");
 
-    // GROUP_FREQ_N and GROUP_SKEW_N at the second stop
+    // GROUP_FREQ_N and GROUP_SKEW_N where the feedback turns off
     for (int g = 0; g < 4; g++) begin
       path = case_file($sformatf("registersL_g%0d.hex", g));
       if (file_lines(path) != 2 * VARIANTS) begin
@@ -389,6 +396,16 @@
                                         $realtime, resume));
   endtask
 
+  task automatic acquisition_write_control(input int word, input int value, input string what);
+    realtime resume;
+    stop_converters(word, resume);
+    phase($sformatf("%s while every converter clock stands still", what));
+    reg_write(REG_CONTROL, 32'(value));
+    reg_expect(REG_CONTROL, cfg_control, $sformatf("CONTROL after the write at converter word %0d", word));
+    check($realtime < resume, $sformatf("CONTROL was written at %0.1f ns, after a converter clock ran again at %0.1f ns",
+                                        $realtime, resume));
+  endtask
+
   // Core reset alone in mid-acquisition
 
   task automatic acquisition_core_reset();
@@ -502,11 +519,11 @@
         end
         steps += int'(start[19:16]);
 
-        // the loop registers read at the second stop
+        // the loop registers read where the feedback turned off
         if (s == SEGMENT_LOOP) begin
           check(read_freq[g] == loop_registers[2 * (VARIANTS * g + index)]
                 && read_skew[g] == loop_registers[2 * (VARIANTS * g + index) + 1],
-                $sformatf("GROUP_FREQ_%0d and GROUP_SKEW_%0d read %08h and %08h at the second stop, the model gives %08h and %08h",
+                $sformatf("GROUP_FREQ_%0d and GROUP_SKEW_%0d read %08h and %08h at the feedback stop, the model gives %08h and %08h",
                           g, g, read_freq[g], read_skew[g], loop_registers[2 * (VARIANTS * g + index)],
                           loop_registers[2 * (VARIANTS * g + index) + 1]));
         end
@@ -607,6 +624,22 @@
     sample_lock_until(0, scheduled(SCHEDULE_VELOCITY_STOP) - 3);
     acquisition_feedback_off();
     phase("sample GROUP_STATUS with the velocity feedback off");
+    sample_lock_until(0, scheduled(SCHEDULE_COUNTED_OPEN) - 3);
+    acquisition_write_control(scheduled(SCHEDULE_COUNTED_OPEN), scheduled(SCHEDULE_CONTROL_OPEN_FEEDBACK_OFF),
+                              "open the loop with windows without lock counted");
+    phase("sample GROUP_STATUS with the loop open again");
+    sample_lock_until(0, scheduled(SCHEDULE_COUNTED_CLOSE) - 3);
+    acquisition_write_control(scheduled(SCHEDULE_COUNTED_CLOSE), scheduled(SCHEDULE_CONTROL_FEEDBACK_OFF),
+                              "close the loop again, 10 windows before the next step");
+    phase("sample GROUP_STATUS until groups have locked");
+    sample_lock_until(0, scheduled(SCHEDULE_LOCKED_OPEN) - 3);
+    acquisition_write_control(scheduled(SCHEDULE_LOCKED_OPEN), scheduled(SCHEDULE_CONTROL_OPEN_FEEDBACK_OFF),
+                              "open the loop of the groups that have locked");
+    sample_lock_until(0, scheduled(SCHEDULE_LOCKED_CLOSE) - 3);
+    acquisition_write_control(scheduled(SCHEDULE_LOCKED_CLOSE), scheduled(SCHEDULE_CONTROL_FEEDBACK_OFF),
+                              "close the loop in the fade, which rearms the step");
+    phase($sformatf("sample GROUP_STATUS through the fade from word %0d to %0d", scheduled(SCHEDULE_FADE_START),
+                    scheduled(SCHEDULE_FADE_START) + scheduled(SCHEDULE_FADE_WORDS) - 1));
     sample_lock_until(0, scheduled(SCHEDULE_CORE_RESET) - 6);
     acquisition_core_reset();
 

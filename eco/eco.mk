@@ -71,10 +71,8 @@ eco-patch-rdch_group: eco-synth-rdch_group eco-rdch_group
 	fi
 
 # Placement and repair of the patch, the flow's routing and fill, a repair
-# round on the parasitics extracted from that routing with only the changed
-# cells' nets routed again, then the final report and GDS. The repair round
-# limits setup repair to sizing in the script's hook, RDCH_ECO_HOLD_TCL, which
-# eco_functional.tcl sources right after the constraints.
+# round by Vt swaps only on the parasitics extracted from that routing (a
+# swap needs no routing), then the final report and GDS
 ECO_ACQ_GROUP_LOGS = $(FLOW_BUILD)/rdch_group/logs/asap7/rdch_group/acq
 
 # The top's wires over the partition become routing blockages, so the
@@ -100,11 +98,11 @@ eco-acquisition-rdch_group: eco-patch-rdch_group eco-blockages-rdch_group
 	    FLOW_VARIANT=acq SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_fill acq_route "" \
 	    FLOW_VARIANT=acq do-5_3_fillcell do-5_route do-5_route.sdc
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/rdch_group/eco_repair_sizing.tcl" \
-	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_repair \
-	    RDCH_ECO_INPUT=5_route RDCH_ECO_SPEF=extract RDCH_ECO_PATCH=/dev/null \
-	    RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_group/eco_repair_sizing.tcl \
-	    RDCH_ECO_LOG=$(ECO_ACQ_GROUP_LOGS)/eco_repair.log RDCH_ECO_SETUP_MARGIN=10 RDCH_ECO_HOLD_MARGIN=10
+	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/rdch_group/eco_repair.tcl $(RDCH_ROOT)/scripts/eco_swap_masters.py" \
+	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_group/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	    RDCH_ECO_SETUP_MARGIN=10
+	openroad -python -no_splash -exit $(RDCH_ROOT)/scripts/eco_swap_masters.py --database $(ECO_ACQ_GROUP_RESULTS)/acq/5_route.odb \
+	    --swaps $(ECO_ACQ_GROUP_RESULTS)/acq/eco_repair_swaps.txt --out $(ECO_ACQ_GROUP_RESULTS)/acq/6_1_fill.odb
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_final acq_repair "" FLOW_VARIANT=acq do-6_report do-gds
 
 # Partition views of the ECO database, for the top
@@ -120,9 +118,9 @@ eco-abstract-rdch_group: eco-acquisition-rdch_group
 # The top on the ECO partition
 # The top's netlist, placement and routing are release 1.0's. They are read
 # again from its DEF against the new partition LEF, whose obstructions
-# follow the partition's new routing. The ECO stage then repairs only what the
-# new partition timing calls for, with the same script as the partition's
-# patch and an empty patch, and the GDS takes the new partition's layout.
+# follow the partition's new routing. The ECO stage times the top on the new
+# partition views and stops if a path misses, and the GDS takes the new
+# partition's layout.
 ECO_ACQ_TOP_RESULTS = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top
 ECO_ACQ_TOP_LOGS = $(FLOW_BUILD)/rdch_top/logs/asap7/rdch_top/acq
 ECO_ACQ_GROUP_GDS = $(FLOW_BUILD)/rdch_top/partition_gds_acq/rdch_group.gds
@@ -134,18 +132,12 @@ eco-acquisition-rdch_top: eco-abstract-rdch_group eco-rdch_top
 	$(or $(PYTHON_EXE),python3) $(RDCH_ROOT)/scripts/rename_gds_cells.py $(ECO_ACQ_GROUP_RESULTS)/acq/6_final.gds \
 	    $(ECO_ACQ_GROUP_GDS) --prefix rdch_group_
 	cp $(ECO_ACQ_TOP_RESULTS)/eco/6_1_fill.sdc $(ECO_ACQ_TOP_RESULTS)/acq/6_0_patched.sdc
-	: > $(ECO_ACQ_TOP_RESULTS)/acq/eco_patch.txt
 	@$(ECO_ACQ_TOP_RUN) acq_views "" \
 	    "$(FLOW_DIR)/rdch_top/eco_views.tcl $(ECO_ACQ_GROUP_STAMPS)/acq_abstract.sha $(FLOW_BUILD)/rdch_top/stamps/eco_final.sha" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco_views.tcl RUN_LOG_NAME_STEM=eco_views \
 	    RDCH_ECO_TOP_DEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.def
-	@$(ECO_ACQ_TOP_RUN) acq_eco acq_views \
-	    "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/rdch_top/flow.sdc $(FLOW_DIR)/rdch_top/partition_hold_cts.tcl" \
-	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional \
-	    RDCH_ECO_SPEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.spef RDCH_ECO_PATCH=$(ECO_ACQ_TOP_RESULTS)/acq/eco_patch.txt \
-	    RDCH_ECO_HOLD_TCL=$(FLOW_DIR)/rdch_top/partition_hold_cts.tcl \
-	    RDCH_ECO_LOG=$(ECO_ACQ_TOP_LOGS)/eco_functional.log RDCH_ECO_SETUP_MARGIN=0 RDCH_ECO_HOLD_MARGIN=0 \
-	    RDCH_ECO_SKIP_DESIGN_REPAIR=1
+	@$(ECO_ACQ_TOP_RUN) acq_eco acq_views "$(FLOW_DIR)/rdch_top/eco_acquisition.tcl $(FLOW_DIR)/rdch_top/flow.sdc" \
+	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco_acquisition.tcl RUN_LOG_NAME_STEM=eco_acquisition
 	@$(ECO_ACQ_TOP_RUN) acq_final acq_eco "$(ECO_ACQ_GROUP_GDS)" FLOW_VARIANT=acq do-6_report do-gds \
 	    ADDITIONAL_GDS=$(ECO_ACQ_GROUP_GDS)
 

@@ -27,6 +27,9 @@ r14   rdch_group   signoff    +25.6 ps     0          +17.6 ps 0        0       
 r15   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       see r15
 r16   rdch_group   release    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
 r16   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       see r16
+r17   rdch_group   ECO route  not run      not run    not run  0        183     see r17
+r18   rdch_group   signoff    see r18      0          see r18  0        0       see r18
+r19   rdch_group   signoff    -1.8 ps      -1.8 ps    +16.5 ps 0        0       see r19
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the

@@ -15,6 +15,26 @@ rdch_group,setup_slack_ns,0.025624
 rdch_group,synth_cells,35567
 rdch_group,timed_endpoints,20014
 rdch_group,wire_length_um,127525
+rdch_group_acquisition,bench_acquisition_false_starts,8
+rdch_group_acquisition,bench_acquisition_lock_frames_max,762
+rdch_group_acquisition,bench_acquisition_locked,8
+rdch_group_acquisition,bench_acquisition_steps,20
+rdch_group_acquisition,bench_cycles,21074
+rdch_group_acquisition,bench_track_msps,135.007
+rdch_group_acquisition,bench_traffic_end_ns,13022
+rdch_group_acquisition,cell_area_um2,5512.98
+rdch_group_acquisition,core_area_um2,9112.5
+rdch_group_acquisition,die_area_um2,9406.43
+rdch_group_acquisition,excepted_endpoints,328
+rdch_group_acquisition,exceptions,16
+rdch_group_acquisition,hold_slack_ns,0.016547
+rdch_group_acquisition,max_delays_ns,13.2959
+rdch_group_acquisition,period_ns,0.8889
+rdch_group_acquisition,power_mw,24.0672
+rdch_group_acquisition,setup_slack_ns,-0.001761
+rdch_group_acquisition,synth_cells,35924
+rdch_group_acquisition,timed_endpoints,20042
+rdch_group_acquisition,wire_length_um,130981
 rdch_top,bench_cycles,21074
 rdch_top,bench_track_msps,135.007
 rdch_top,bench_traffic_end_ns,13022

@@ -10,7 +10,7 @@ import sys
 
 import odb
 
-PATTERNS = 4096
+PATTERNS = 65536
 ALL = (1 << PATTERNS) - 1
 SUFFIX = re.compile(r"\$_[A-Za-z0-9]+_$")
 PREFIX = "eco_acq"
@@ -62,8 +62,18 @@ def liberty_functions(pattern):
 
 
 def leaf_value(key):
+    # Uniform patterns, then patterns with ones at 7/8 and at 1/8
+    # Wide compares and saturation tests (a count of 255, the upper bits of a
+    # sum all equal) are almost never true on uniform patterns alone, and a
+    # patch from 4,096 uniform patterns reused nets that differ there (r18).
     seed = int.from_bytes(hashlib.sha256(key.encode()).digest()[:8], "little")
-    return random.Random(seed).getrandbits(PATTERNS)
+    source = random.Random(seed)
+    block = PATTERNS // 4
+    draws = [source.getrandbits(block) for _ in range(8)]
+    uniform = draws[0] | draws[1] << block
+    mostly_ones = draws[2] | draws[3] | draws[4]
+    mostly_zeros = draws[5] & draws[6] & draws[7]
+    return uniform | mostly_ones << (2 * block) | mostly_zeros << (3 * block)
 
 
 class Values:
@@ -405,6 +415,16 @@ def main():
                              neighbour.findITerm("CLK").getNet().getName(),
                              neighbour.findITerm("SE").getNet().getName()})
         print(f"eco_patch: {name} clocked and chained ahead of {neighbour.getName()}")
+
+    # Check every register of the patched database against the new netlist
+    patched_values = Values(routed, functions)
+    patched_registers = registers(routed)
+    wrong = [name for name, inst in new_registers.items()
+             if name in patched_registers and patched_values.value(patched_registers[name].findITerm("D").getNet())
+             != new_values.value(inst.findITerm("D").getNet())]
+    if wrong:
+        raise SystemExit(f"eco_patch: FAIL {len(wrong)} registers of the patched database differ from the new netlist: {wrong[:5]}")
+    print(f"eco_patch: every register of the patched database has the new netlist's next state on {PATTERNS} patterns")
 
     # Report and write
     with open(options.report, "w") as handle:

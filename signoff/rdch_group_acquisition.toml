@@ -10,15 +10,14 @@ odb = "build/flow/rdch_group/results/asap7/rdch_group/acq/6_final.odb"
 gds = "build/flow/rdch_group/results/asap7/rdch_group/acq/6_final.gds"
 
 # Release 1.0's routed database is the start
-# Pins and outline stay, so the top's routing stands. Only the patch's new
-# cells, repair's new and resized cells and the swept cells of the changed
-# registers' old fan-in cones may differ in placement, and only the six new
-# flops in the clock tree.
+# Pins and outline stay, so the top's routing stands. No start cell may move
+# or go, except the swept gates of the changed registers' old fan-in cones,
+# and the clock tree may differ only by the seven new flops.
 [frozen]
 start = "build/flow/rdch_group/results/asap7/rdch_group/eco/6_final.odb"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_acq_*", "u_ted/unlocked_count*", "u_ted/hop_s13*", "u_loop_filter/hop_s14*"]
-reason = "the patch adds the false-lock step's six flops and its copied logic (eco_acq_*)"
+except = ["u_loop_filter._*_", "u_ted.unlocked_count*", "u_ted.acquired*", "u_ted.hop_s13*", "u_loop_filter.hop_s14*"]
+reason = "the patch sweeps the old fan-in gates of the changed registers, all yosys-named gates of u_loop_filter, and adds the false-lock step's seven flops to the clock tree"
 
 # Modes
 [[mode]]

@@ -9,30 +9,55 @@ aligned 256-bit rows for the sequence detector, keeps the forward and reverse
 coefficient sets, and holds the AXI4-Lite registers. It is implemented in
 ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 
-![A 12 x 6 um window of rdch_top (r16) at the corner of a deskew SRAM: cell outlines in black, active, gate and M1.](runs/images/r16_rdch_top_final.png)
+![The whole rdch_top die of r16: the four rdch_group partitions, the nine SRAMs and the density of the top's own cells, drawn by make die-picture (scripts/layout_picture.py).](runs/images/r16_rdch_top_die.png)
+
+## Releases
+
+| release | commit | signed off by | what changed |
+|---|---|---|---|
+| 1.0 | 829f595 | r15 (`signoff --record` and `--release` at both levels); r16 rebuilt it from an empty build folder at 9a8ac0d | first release |
+| 1.1 | not released | not yet signed off: r19 is the latest run (see Status) | the timing loop's false-lock step, as a functional ECO on release 1.0's routed databases (`eco/acquisition/rtl.patch`) |
 
 ## Status
 
-**Release 1.0** is commit 829f595 (tag `v1.0`). Both levels pass `signoff
-run --record` and `signoff run --release` (SIGNOFF PASS), every own check
-passes, and `signoff/pending` is empty.
+**Release 1.0** is commit 829f595. Both levels pass `signoff run --record`
+and `signoff run --release` (SIGNOFF PASS), every own check passes, and
+`make signoff-1.0` rebuilds it. Run r16 rebuilt it from an empty `build/`
+on a clean checkout of commit 9a8ac0d in 2 h 37 min on 15 cores, with the
+same figures as r15. Its RTL was frozen at commit 0f7017a; the only RTL change
+after that, in `rdch_velocity`, answers the review finding DR19.
 
-Run r16 rebuilt the release from an empty `build/` with one `make signoff`
-on a clean checkout of commit 9a8ac0d, which differs from 829f595 only in
-records and documents. It took 2 h 37 min on 15 cores with the thread counts
-pinned, and gave the same figures as r15, the run that made the release
-from the build folder of r14.
+**Release 1.1** adds a false-lock step to each partition's timing loop: until
+a group has first locked, 10 lock windows in a row without lock step its head
+phase by half a symbol and clear its skew, frequency and skew rate
+integrators (the plan's false-lock step). On the model's acquisition survey
+it locks all 64 start phases of the survey's seeds (release 1.0: 42) and 63
+of 64 on four held-out seeds (release 1.0: 41). `rtl/` and release 1.0's
+flow and sign-off configurations are unchanged; the RTL change is a patch
+in `eco/acquisition/`, and the ECO runs on release 1.0's routed databases.
+Release 1.1 is **not signed off**. Its latest run, r19, made the ECO on
+release 1.0's databases of r16 stage by stage:
 
-| level | run | commit | `signoff --record` | `signoff --release` |
-|---|---|---|---|---|
-| rdch_group | r16 | 9a8ac0d | SIGNOFF PASS, 27 passed | SIGNOFF PASS, 28 passed |
-| rdch_top | r16 | 9a8ac0d | SIGNOFF PASS, 29 passed | SIGNOFF PASS, 30 passed |
+| check | rdch_group (r19) | rdch_top (r19) |
+|---|---|---|
+| bench, 12 runs with `acquisition` (`signoff`) | PASS; FIGURE `acquisition_locked` 8 | PASS in CI's `--only lock,design,bench` |
+| equivalence with the ECO netlist | PASS | not run |
+| LVS, frozen (pins, outline, placement, clock tree) | PASS, PASS | not run |
+| setup at SS | -1.8 ps on one endpoint (`theta[22]` from the velocity enable) | +138.6 ps in the ECO stage's own timing |
+| hold | PASS | -25.8 ps in the ECO stage's own timing, so the stage stops |
+| routing | 1 M5 spacing violation of `adc_data[8]` against a blockage made from the top's wire of the same net | not run |
+| scan shift (own check) | 5 of 5 chains | 24 of 24 chains, 25,077 scan flops |
+| four-state reset simulation of the patched RTL | PASS | |
 
-The runs that led here, failed ones included, are listed in `runs/`. RTL
-freeze stands (commit 0f7017a). The only RTL change since, in
-`rdch_velocity`, answers the review finding DR19 and is named in its commit.
+The whole reroute of the partition, which the ECO needs because routing
+only the patch stopped with 183 violations (r17), moves its clock tree and
+long nets, and that costs the setup and the top's hold above. The record of
+r19 gives the next step.
 
 ## Targets and results
+
+This table is release 1.0's. Release 1.1's figures so far are in the Status
+section and in the record of r19.
 
 Figures are `signoff`'s, on extracted parasitics with propagated clocks,
 unless the row says otherwise. They are r16's (the clean rebuild at commit
@@ -66,17 +91,31 @@ unless the row says otherwise. They are r16's (the clean rebuild at commit
 
 ## Open items
 
-No target of the specification is open, and `signoff/pending` is empty. The
-integration notes list the known limitations of the function (acquisition
-from reset, the long converter reset) and these open items of the layout:
+Known limitations of the function, in the integration notes:
+
+- Acquisition from reset (release 1.1). A true lock slower than 10 windows
+  can be interrupted by the step (one held-out start, locked at frame 683 in
+  release 1.0, is not locked at frame 2,000), and 7 of the 22 starts that the
+  step recovers on the survey's seeds lock with tracks that slipped whole
+  symbols, which the lock flag does not show.
+- A group whose converter stays in reset for more than 256 rows cannot rejoin
+  by itself.
+
+Open items of the layout:
 
 - The partitions' clock pins are clocked 30 to 40 ps apart after routing (the
-  outer ones late), most of the 86.4 ps hierarchy skew. The balance after the
-  clock tree stops within half a BUFx4 delay, and the extracted M4 feeds of
-  the outer partitions are about 25 ps slower than their estimate (r16
-  record).
+  outer ones late), most of the 86.4 ps hierarchy skew of release 1.0. The
+  balance after the clock tree stops within half a BUFx4 delay, and the
+  extracted M4 feeds of the outer partitions are about 25 ps slower than their
+  estimate (r16 record).
 - `signoff`'s DRC runs the deck on a sample of the die's windows, and the
   SRAMs, which have no layout, are black boxes in DRC and LVS.
+- Release 1.1's partition ECO routes the partition again whole, clear of the
+  top's wires over it, and not only the changed nets: routing the patch in
+  place stopped with DRT-1231 and then 183 violations (r17).
+- `make signoff` now waits for the top's flow before the partition's ECO, so
+  it takes longer than r16's 2 h 37 min; a whole run from an empty build
+  folder has not been made for release 1.1 yet.
 
 ## Using the repository
 
@@ -84,11 +123,15 @@ from reset, the long converter reset) and these open items of the layout:
 |---|---|
 | `make ci` | the test command: model self-test, `signoff` lock, design, bench, coverage and mutants, the mutant proofs, the partition through global placement with the floorplan and scan checks, `signoff --early` on both levels, and the four-state reset simulation with its failure on a bad input |
 | `make mutant-proofs` | equivalence proofs, each beside a control that must fail, of the mutants of `signoff`'s draws that no bench run can catch: top 13, 91 and 95, and partition 29 (`tests/mutant_proofs/prove.py`) |
-| `make signoff` | every level from RTL to GDS and a whole `signoff --record` run of each, with the own checks. The partition goes through its ECO stage and final views first; the top is built on those views, beside the partition's signoff run; the scan shift simulations and the own checks on the flow's results go beside the top's signoff run. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
-| `make release` | `signoff --release` on both levels after `make signoff`, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record that `make signoff` wrote |
+| `make signoff` | release 1.0's databases from RTL to GDS at both levels, then release 1.1's ECO at both levels, a whole `signoff --record` run of each ECO configuration, and every own check on the ECO databases (scan shift, four-state reset simulation, flat timing and the other checks below, the acquisition survey). The partition's ECO follows the top's flow, because the top's wires over the partition become its routing blockages. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
+| `make signoff-1.0` | release 1.0's sign-off as it was: both levels to GDS, a whole `signoff --record` run of `signoff/rdch_group.toml` and `signoff/rdch_top.toml`, and the own checks on release 1.0's databases |
+| `make release`, `make release-acquisition` | `signoff --release` on both levels of release 1.0, or of release 1.1, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record |
+| `make eco-acquisition` | release 1.1's ECO alone: `eco/acquisition/rtl.patch` applied to a copy of `rtl/` (`make eco-rtl`), the changed modules synthesized, the patch copied into the partition's released database (`scripts/eco_patch.py`), placed and repaired, routed by the flow clear of the top's wires, a repair round by Vt swaps, the new partition views, and the top read again on them with its netlist, placement and routing kept |
+| `make survey-acquisition`, `make survey-acquisition-bad` | the model's acquisition survey of release 1.1 on the survey's and the held-out seeds, and its check failing on release 1.0's loop |
+| `python3 scripts/acquisition_mutants.py` | the own mutants of the false-lock step (`tests/cases/acquisition_mutants/`), each of which the acquisition run must catch (about 12 minutes on 2 jobs) |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |
 | `make eco-rdch_group`, `make eco-rdch_top` | a level's ECO stage on its routed database: at the top, delay buffers first at any core clock port register that the routed tree clocks more than 10 ps before the mean; then slew, setup and hold repair on the extracted parasitics, and new and resized cells legalized with a free site on each side. At the top, only the changed cells' nets are routed again, on the routed database, so the clock tree keeps its wires; the partition is routed again whole by the flow's own global and detailed routing (stage `eco_route`), since routing on its routed database stopped on an untouched pin in r09, r11 and r12. Then the final report and GDS of the variant `eco`, which `signoff`, the own checks and the hand-off read |
-| `make handoff` | the views of both levels for chip integration in `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlists for timing and LVS, SPEF, SDC as committed and resolved, skew schedule) with a manifest of checksums, commit and the verdict of each level's release run (`make release`) |
+| `make handoff` | the views of both levels for chip integration, release 1.0's in `build/handoff/LEVEL/` and release 1.1's in `build/handoff/release_1.1/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlists for timing and LVS, SPEF, SDC as committed and resolved, skew schedule), each with a manifest of checksums, commit and the verdict of that level's release run |
 | `make skew-schedule-doc RUN=rNN` | `doc/skew_schedule.rst` from the skew schedule and the flat timing of a run |
 | `make report-LEVEL STAGE=4_cts` | a timing report of one stage's database |
 | `make own-checks` | scan shift through every chain, the four-state reset simulation and the checks below, each miss written to `signoff/pending` |

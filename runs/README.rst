@@ -30,6 +30,7 @@ r16   rdch_top     release    +61.3 ps     0          +9.3 ps  0        0       
 r17   rdch_group   ECO route  not run      not run    not run  0        183     see r17
 r18   rdch_group   signoff    see r18      0          see r18  0        0       see r18
 r19   rdch_group   signoff    -1.8 ps      -1.8 ps    +16.5 ps 0        0       see r19
+r19   rdch_top     signoff    see r19      0          see r19  0        see r19 see r19
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -66,6 +67,11 @@ when the session ended.
 r15 gives each partition clock pin at the top a buffer of its own, rebuilds
 the top on the partition's final views, and is release 1.0: both levels pass
 signoff with ``--record`` and with ``--release``, and every own check passes.
+
+r17 to r19 are release 1.1's ECO on release 1.0's databases of r16. r19's
+partition is equivalent to the ECO netlist and LVS-clean but misses setup by
+1.8 ps and keeps one routing violation, and its top misses LVS and routing
+after a DEF round trip; release 1.1 is not signed off.
 
 r16 rebuilds both levels from an empty build folder with one ``make signoff``
 on a clean checkout, in 2 h 37 min on a new machine. Both levels pass signoff

@@ -77,12 +77,37 @@ the top's scan shift on release 1.0's top netlist with this partition
 passed too (24 of 24 chains, 25,077 scan flops, 28 more than release 1.0's:
 seven in each partition). The four-state reset simulation of the patched RTL passed.
 
+The top
+-------
+
+``make eco-acquisition-rdch_top`` read release 1.0's top from its DEF
+against the new partition LEF, since the database keeps the master it was
+routed with and that master's obstructions cannot be edited (odb holds it
+frozen). The ECO stage's own timing read hold -25.8 ps at
+``u_deskew_ram_g2b1/u_sram/wen`` on the flow's constraints. ``signoff run
+signoff/rdch_top_acquisition.toml`` (10 jobs) then passed slack (42 of 42),
+frozen (9 of 9), equivalence, macros (the LEF matches now), clocks, bench,
+coverage, gate-level simulation, power and IR, and failed:
+
+- LVS: 6 wires, vias or pins of the database missing from the GDS, on M2 in
+  the top's own logic (for example at 348.276, 27.495 um).
+- Routing: 5 of 27 rule items passed, with 351 corner spacing violations on
+  M2, others on M4 to M6 in the top's own logic, and 243 M4 spacing
+  violations between top wires and ``u_group0`` along its upper edge.
+
+Release 1.0's top passed both checks (r16). The violations in the top's own
+logic point at the DEF round trip; those at the partition's edge are top
+wires within spacing of the partition's new wires just inside its outline,
+which the blockages, cut at the outline, do not cover.
+
 What is next
 ------------
 
-The repair that these misses call for is routing only the patch's nets on
-the released partition, with the clock nets keeping their wires and the new
-flops' clock pins joined to their leaf nets, so that the released timing
-stands outside the patch. r17 shows the two faults that such a route must
-get past (DRT-1231 on an untouched scan enable pin, and clock wires against
-the rails).
+- Route only the patch's nets on the released partition, with the clock
+  nets keeping their wires and the new flops' clock pins joined to their
+  leaf nets, so that the released timing and edge wiring stand outside the
+  patch. r17 shows the two faults such a route must get past (DRT-1231 on an
+  untouched scan enable pin, and clock wires against the rails).
+- Failing that, extend the blockages a spacing beyond the outline, drop a
+  blockage made from a top wire of the net of the pin beside it, and give the
+  top the new LEF without a DEF round trip (a renamed master, say).

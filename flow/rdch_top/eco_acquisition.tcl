@@ -23,9 +23,9 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Report the worst hold paths; signoff judges them
-# On release 1.0's partition views this stage read hold +9.9 ps; on the ECO
-# partition's views it reads -25.8 ps at u_deskew_ram_g2b1/u_sram/wen and
-# misses at scan inputs of u_axi_regs and u_deskew_rd (r19). The flow's
+# On the ECO partition's views this reads hold -25.8 ps at
+# u_deskew_ram_g2b1/u_sram/wen and misses at scan inputs of u_axi_regs and
+# u_deskew_rd, where signoff's slack check passes (r19). The flow's
 # constraints time scan inputs and SRAM pins in functional mode, which signoff
 # times by their own modes and pin rules, so the stage reports and goes on.
 report_checks -path_delay min -group_path_count 3 -format end

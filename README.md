@@ -40,15 +40,18 @@ release 1.0's databases of r16 stage by stage:
 
 | check | rdch_group (r19) | rdch_top (r19) |
 |---|---|---|
-| bench, 12 runs with `acquisition` (`signoff`) | PASS; FIGURE `acquisition_locked` 8 | PASS in CI's `--only lock,design,bench` |
-| equivalence with the ECO netlist | PASS | not run |
-| LVS, frozen (pins, outline, placement, clock tree) | PASS, PASS | not run |
-| setup at SS | -1.8 ps on one endpoint (`theta[22]` from the velocity enable) | +138.6 ps in the ECO stage's own timing |
-| hold | PASS | -25.8 ps in the ECO stage's own timing, so the stage stops |
-| routing | 1 M5 spacing violation of `adc_data[8]` against a blockage made from the top's wire of the same net | not run |
+| bench, 12 runs with `acquisition` | PASS; FIGURE `acquisition_locked` 8 | PASS |
+| equivalence, frozen | PASS, PASS (pins, outline, placement, clock tree) | PASS, PASS (netlist, logic, placement, base layers, pins, outline) |
+| setup and hold, every mode and corner | setup -1.8 ps at SS on one endpoint (`theta[22]` from the velocity enable); hold +16.5 ps at FF | PASS (42 of 42) on the new partition views |
+| partition views (macros), clocks | | PASS, PASS |
+| LVS | PASS | 6 M2 shapes of the database missing from the GDS |
+| routing | 1 M5 spacing violation of `adc_data[8]` against a blockage made from the top's wire of the same net | 5 of 27 rule items pass; hundreds of spacing violations, in the top's own logic as well as at the partitions' edges |
 | scan shift (own check) | 5 of 5 chains | 24 of 24 chains, 25,077 scan flops |
 | four-state reset simulation of the patched RTL | PASS | |
 
+The top's ECO reads release 1.0's top again from DEF, so that the database
+holds the new partition LEF; release 1.0's top passed routing and LVS, and
+this DEF round trip is the likely cause of most of the top's new violations.
 The whole reroute of the partition, which the ECO needs because routing
 only the patch stopped with 183 violations (r17), moves its clock tree and
 long nets, and that costs the setup and the top's hold above. The record of
@@ -113,6 +116,10 @@ Open items of the layout:
 - Release 1.1's partition ECO routes the partition again whole, clear of the
   top's wires over it, and not only the changed nets: routing the patch in
   place stopped with DRT-1231 and then 183 violations (r17).
+- Release 1.1's top fails LVS (6 M2 shapes missing from the GDS) and routing
+  (spacing in its own logic and at the partitions' upper edges) after its
+  DEF round trip, and the partition misses setup by 1.8 ps and keeps one
+  routing violation (r19 record, which gives the next steps).
 - `make signoff` now waits for the top's flow before the partition's ECO, so
   it takes longer than r16's 2 h 37 min; a whole run from an empty build
   folder has not been made for release 1.1 yet.

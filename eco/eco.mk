@@ -70,11 +70,6 @@ eco-patch-rdch_group: eco-synth-rdch_group eco-rdch_group
 	    echo "$$hash" > $(ECO_ACQ_GROUP_STAMPS)/acq_patch.sha; \
 	fi
 
-# Placement and repair of the patch, the flow's routing and fill, a repair
-# round by Vt swaps only on the parasitics extracted from that routing (a
-# swap needs no routing), then the final report and GDS
-ECO_ACQ_GROUP_LOGS = $(FLOW_BUILD)/rdch_group/logs/asap7/rdch_group/acq
-
 # The top's wires over the partition become routing blockages, so the
 # partition's ECO waits for the top's release 1.0 database
 ECO_ACQ_BLOCKAGES = $(ECO_ACQ_GROUP_RESULTS)/acq/top_blockages.tcl
@@ -85,24 +80,24 @@ eco-blockages-rdch_group: eco-rdch_top eco-rdch_group
 	$(PYTHON) $(RDCH_ROOT)/scripts/eco_top_blockages.py --top-def $(ECO_ACQ_TOP_RESULTS)/eco/6_final.def \
 	    --master rdch_group --partition-def $(ECO_ACQ_GROUP_RESULTS)/eco/6_final.def --out $(ECO_ACQ_BLOCKAGES)
 
+# Placement and repair of the patch, routing of the patch's nets alone on the
+# released wiring (flow/eco_route.tcl), fill, a repair round on the parasitics
+# extracted from that routing, whose new and resized cells are routed the same
+# way, then the final report and GDS
+
 .PHONY: eco-acquisition-rdch_group
 eco-acquisition-rdch_group: eco-patch-rdch_group eco-blockages-rdch_group
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_eco acq_patch \
-	    "$(FLOW_DIR)/eco_functional.tcl $(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt $(FLOW_DIR)/rdch_group/flow.sdc \
+	    "$(FLOW_DIR)/eco_functional.tcl $(FLOW_DIR)/eco_route.tcl $(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt $(FLOW_DIR)/rdch_group/flow.sdc \
 	     $(ECO_ACQ_BLOCKAGES)" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/eco_functional.tcl RUN_LOG_NAME_STEM=eco_functional \
 	    RDCH_ECO_SPEF=$(ECO_ACQ_GROUP_RESULTS)/eco/6_final.spef RDCH_ECO_PATCH=$(ECO_ACQ_GROUP_RESULTS)/acq/eco_patch.txt \
-	    RDCH_ECO_LOG=$(ECO_ACQ_GROUP_LOGS)/eco_functional.log RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10 \
-	    RDCH_ECO_ROUTE=flow RDCH_ECO_BLOCKAGES=$(ECO_ACQ_BLOCKAGES)
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_route acq_eco "" \
-	    FLOW_VARIANT=acq SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt do-5_2_route
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_fill acq_route "" \
-	    FLOW_VARIANT=acq do-5_3_fillcell do-5_route do-5_route.sdc
-	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_fill "$(FLOW_DIR)/rdch_group/eco_repair.tcl $(RDCH_ROOT)/scripts/eco_swap_masters.py" \
+	    RDCH_ECO_SETUP_MARGIN=5 RDCH_ECO_HOLD_MARGIN=10 RDCH_ECO_BLOCKAGES=$(ECO_ACQ_BLOCKAGES) \
+	    RDCH_ECO_ROUTE_ITERATIONS=20
+	@$(call ECO_ACQ_RUN,rdch_group,) acq_repair acq_eco "$(FLOW_DIR)/rdch_group/eco_repair.tcl $(FLOW_DIR)/eco_route.tcl" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_group/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	    RDCH_ECO_SETUP_MARGIN=10
-	openroad -python -no_splash -exit $(RDCH_ROOT)/scripts/eco_swap_masters.py --database $(ECO_ACQ_GROUP_RESULTS)/acq/5_route.odb \
-	    --swaps $(ECO_ACQ_GROUP_RESULTS)/acq/eco_repair_swaps.txt --out $(ECO_ACQ_GROUP_RESULTS)/acq/6_1_fill.odb
+	    RDCH_ECO_SETUP_MARGIN=10 RDCH_ECO_HOLD_MARGIN=10 RDCH_ECO_BLOCKAGES=$(ECO_ACQ_BLOCKAGES) \
+	    RDCH_ECO_ROUTE_ITERATIONS=20
 	@$(call ECO_ACQ_RUN,rdch_group,) acq_final acq_repair "" FLOW_VARIANT=acq do-6_report do-gds
 
 # Partition views of the ECO database, for the top
@@ -116,11 +111,11 @@ eco-abstract-rdch_group: eco-acquisition-rdch_group
 	    RDCH_ABSTRACT_SPEF=$(ECO_ACQ_GROUP_RESULTS)/acq/6_final.spef RDCH_ABSTRACT_DIR=$(ECO_ACQ_GROUP_VIEWS)
 
 # The top on the ECO partition
-# The top's netlist, placement and routing are release 1.0's. They are read
-# again from its DEF against the new partition LEF, whose obstructions
-# follow the partition's new routing. The ECO stage times the top on the new
-# partition views and stops if a path misses, and the GDS takes the new
-# partition's layout.
+# The top's netlist, placement and routing are release 1.0's. Its routed
+# database takes the new partition LEF, whose obstructions follow the
+# partition's new routing, as a master of its own (flow/rdch_top/eco_views.tcl).
+# The ECO stage times the top on the new partition views, and the GDS takes
+# the new partition's layout.
 ECO_ACQ_TOP_RESULTS = $(FLOW_BUILD)/rdch_top/results/asap7/rdch_top
 ECO_ACQ_TOP_LOGS = $(FLOW_BUILD)/rdch_top/logs/asap7/rdch_top/acq
 ECO_ACQ_GROUP_GDS = $(FLOW_BUILD)/rdch_top/partition_gds_acq/rdch_group.gds
@@ -135,7 +130,7 @@ eco-acquisition-rdch_top: eco-abstract-rdch_group eco-rdch_top
 	@$(ECO_ACQ_TOP_RUN) acq_views "" \
 	    "$(FLOW_DIR)/rdch_top/eco_views.tcl $(ECO_ACQ_GROUP_STAMPS)/acq_abstract.sha $(FLOW_BUILD)/rdch_top/stamps/eco_final.sha" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco_views.tcl RUN_LOG_NAME_STEM=eco_views \
-	    RDCH_ECO_TOP_DEF=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.def
+	    RDCH_ECO_TOP_ODB=$(ECO_ACQ_TOP_RESULTS)/eco/6_final.odb RDCH_ECO_PARTITION=rdch_group
 	@$(ECO_ACQ_TOP_RUN) acq_eco acq_views "$(FLOW_DIR)/rdch_top/eco_acquisition.tcl $(FLOW_DIR)/rdch_top/flow.sdc" \
 	    FLOW_VARIANT=acq run RUN_SCRIPT=$(FLOW_DIR)/rdch_top/eco_acquisition.tcl RUN_LOG_NAME_STEM=eco_acquisition
 	@$(ECO_ACQ_TOP_RUN) acq_final acq_eco "$(ECO_ACQ_GROUP_GDS)" FLOW_VARIANT=acq do-6_report do-gds \

@@ -109,16 +109,17 @@ def main():
                 if 0 <= index < len(LAYERS):
                     shapes.append((LAYERS[index], vx - VIA_HALF, vy - VIA_HALF, vx + VIA_HALF, vy + VIA_HALF))
 
-    # Keep the parts inside a partition, in its own coordinates
+    # Keep the parts inside a partition, each with its room, in the partition's
+    # own coordinates
     blockages = set()
     skipped = 0
     for layer, x0, y0, x1, y1 in shapes:
         if LAYERS.index(layer) > top_index:
             continue
         for ox, oy in origins:
-            box = (max(x0 - ox, 0) - ROOM, max(y0 - oy, 0) - ROOM,
-                   min(x1 - ox, options.width) + ROOM, min(y1 - oy, options.height) + ROOM)
-            if x1 - ox <= 0 or y1 - oy <= 0 or x0 - ox >= options.width or y0 - oy >= options.height:
+            # A top wire just outside the outline keeps its room inside it
+            box = (x0 - ox - ROOM, y0 - oy - ROOM, x1 - ox + ROOM, y1 - oy + ROOM)
+            if box[2] <= 0 or box[3] <= 0 or box[0] >= options.width or box[1] >= options.height:
                 continue
             # A top wire onto a partition pin is that pin's own net
             if any(overlaps(box, pin) for pin in pins.get(layer, [])):

@@ -1,6 +1,6 @@
 # Partition repair round on the routed patch
 
-# Load the flow's routing of the patch with the flow's constraints
+# Load the routed patch with the flow's constraints
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -21,49 +21,59 @@ foreach corner {slow fast} {
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# Repair setup by Vt swaps only
-# A Vt swap keeps the cell's footprint and pins, so the routing stays valid.
-# Sizing moved cells, and detailed routing of their nets on this database
-# ended with 833,431 violations and broken nets (r18); rebuffering stopped
-# with RSZ-0074 on the velocity enable's 43-pin net.
+# Repair setup, then hold, on the extracted parasitics
+# Released buffers stay (no buffer removal), so that no start cell goes. The
+# global router is not started, so a swap of masters keeps the wires of the
+# swapped cell's nets (with its callback, swapMaster removed the wires of 29
+# nets, r18).
 set masters [dict create]
 foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
-# The global router must follow the swaps, or swapMaster stops in its
-# callback.
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -sequence "vt_swap" -skip_last_gasp -verbose
+remove_fillers
+repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# List the swaps, each of which must keep its footprint
-# The swaps are applied to the routed database outside this session
-# (scripts/eco_swap_masters.py): with the global router's callback, swapMaster
-# removed the wires of 29 nets on the swapped cells (r18).
-set swaps [open $::env(RESULTS_DIR)/eco_repair_swaps.txt w]
+# New cells, and cells whose footprint changed, are legalized and their nets
+# routed again; a swap to another Vt keeps the footprint, the pins and the
+# wires
+set changed {}
+set added {}
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $masters $name]} {
-        error "ECO repair: new cell $name"
+        lappend changed $inst
+        lappend added $inst
+        continue
     }
-    set before [dict get $masters $name]
-    set after [[$inst getMaster] getName]
-    if {$before ne $after} {
-        regsub {_ASAP7_75t_(L|R|SL)$} $before {} base_before
-        regsub {_ASAP7_75t_(L|R|SL)$} $after {} base_after
-        if {$base_before ne $base_after} {
-            error "ECO repair: $name changed from $before to $after"
-        }
-        puts $swaps "$after $name"
+    lassign [dict get $masters $name] before width
+    if {$before eq [[$inst getMaster] getName]} continue
+    regsub {_ASAP7_75t_(L|R|SL)$} $before {} base_before
+    regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base_after
+    if {$base_before eq $base_after && $width == [[$inst getMaster] getWidth]} {
         incr swapped
+    } else {
+        lappend changed $inst
     }
 }
-close $swaps
-puts "ECO repair: $swapped cells to swap to another Vt"
+puts "ECO repair: [llength $added] new cells, [expr {[llength $changed] - [llength $added]}] resized, $swapped swapped to another Vt"
+if {[llength $changed]} {
+    source $::env(RDCH_ROOT)/flow/eco_route.tcl
+    eco_legalize $block $changed $added
+    eco_route $block $changed {} $::env(RDCH_ECO_BLOCKAGES) $::env(RDCH_ECO_ROUTE_ITERATIONS) \
+        $::env(REPORTS_DIR)/eco_repair_drc.rpt
+}
 
-# Write the constraints of the filled database
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Write the repaired database as the filled database of this variant
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
 foreach name {6_1_fill 6_final} {
     write_sdc -no_timestamp $::env(RESULTS_DIR)/$name.sdc
 }

@@ -16,7 +16,7 @@ ASAP7 at 1.125 GHz with OpenROAD-flow-scripts.
 | release | commit | signed off by | what changed |
 |---|---|---|---|
 | 1.0 | 829f595 | r15 (`signoff --record` and `--release` at both levels); r16 rebuilt it from an empty build folder at 9a8ac0d | first release |
-| 1.1 | not released | not yet signed off: r19 is the latest run (see Status) | the timing loop's false-lock step, as a functional ECO on release 1.0's routed databases (`eco/acquisition/rtl.patch`) |
+| 1.1 | not released | not yet signed off: r19 is the latest signoff run, r20 the latest ECO route (see Status) | the timing loop's false-lock step, as a functional ECO on release 1.0's routed databases (`eco/acquisition/rtl.patch`) |
 
 ## Status
 
@@ -35,7 +35,7 @@ it locks all 64 start phases of the survey's seeds (release 1.0: 42) and 63
 of 64 on four held-out seeds (release 1.0: 41). `rtl/` and release 1.0's
 flow and sign-off configurations are unchanged; the RTL change is a patch
 in `eco/acquisition/`, and the ECO runs on release 1.0's routed databases.
-Release 1.1 is **not signed off**. Its latest run, r19, made the ECO on
+Release 1.1 is **not signed off**. Its latest signoff run, r19, made the ECO on
 release 1.0's databases of r16 stage by stage:
 
 | check | rdch_group (r19) | rdch_top (r19) |
@@ -49,13 +49,17 @@ release 1.0's databases of r16 stage by stage:
 | scan shift (own check) | 5 of 5 chains | 24 of 24 chains, 25,077 scan flops |
 | four-state reset simulation of the patched RTL | PASS | |
 
-The top's ECO reads release 1.0's top again from DEF, so that the database
-holds the new partition LEF; release 1.0's top passed routing and LVS, and
-this DEF round trip is the likely cause of most of the top's new violations.
-The whole reroute of the partition, which the ECO needs because routing
-only the patch stopped with 183 violations (r17), moves its clock tree and
-long nets, and that costs the setup and the top's hold above. The record of
-r19 gives the next step.
+The latest form, r20, routes only the patch on the released partition:
+1,592 nets (the patch's 806, and 786 released nets beside the new cells).
+Every other wire of release 1.0 is kept, and the router leaves 0 violations.
+On the flow's extraction, Vt swaps alone leave setup at -8.3 ps. A repair
+round with sizing and buffering, whose new and resized cells are routed the
+same way, is written but has not run to its end. The top now takes the new
+partition master in its routed database, without the DEF round trip that
+caused r19's violations. No `signoff` run has been made on r20's form at
+either level. The record of r20 lists the forms that failed. In r20, release
+1.0's databases, rebuilt from an empty build folder, came out byte for byte
+equal to r16's.
 
 ## Targets and results
 
@@ -113,16 +117,13 @@ Open items of the layout:
   estimate (r16 record).
 - `signoff`'s DRC runs the deck on a sample of the die's windows, and the
   SRAMs, which have no layout, are black boxes in DRC and LVS.
-- Release 1.1's partition ECO routes the partition again whole, clear of the
-  top's wires over it, and not only the changed nets: routing the patch in
-  place stopped with DRT-1231 and then 183 violations (r17).
-- Release 1.1's top fails LVS (6 M2 shapes missing from the GDS) and routing
-  (spacing in its own logic and at the partitions' upper edges) after its
-  DEF round trip, and the partition misses setup by 1.8 ps and keeps one
-  routing violation (r19 record, which gives the next steps).
+- Release 1.1 is not signed off. r20's in-place route of the partition has
+  had no signoff run yet, its repair round has not run to its end, and the
+  top's ECO has not run on the new master swap (r20 record).
 - `make signoff` now waits for the top's flow before the partition's ECO, so
-  it takes longer than r16's 2 h 37 min; a whole run from an empty build
-  folder has not been made for release 1.1 yet.
+  it takes longer than r16's 2 h 37 min. A whole run from an empty build
+  folder has not been made for release 1.1 yet. Release 1.0's part took
+  2 h 10 min in r20, on a machine shared with other runs.
 
 ## Using the repository
 
@@ -133,7 +134,7 @@ Open items of the layout:
 | `make signoff` | release 1.0's databases from RTL to GDS at both levels, then release 1.1's ECO at both levels, a whole `signoff --record` run of each ECO configuration, and every own check on the ECO databases (scan shift, four-state reset simulation, flat timing and the other checks below, the acquisition survey). The partition's ECO follows the top's flow, because the top's wires over the partition become its routing blockages. `build/signoff/times` gets each part's wall time; the target fails at the end if anything missed |
 | `make signoff-1.0` | release 1.0's sign-off as it was: both levels to GDS, a whole `signoff --record` run of `signoff/rdch_group.toml` and `signoff/rdch_top.toml`, and the own checks on release 1.0's databases |
 | `make release`, `make release-acquisition` | `signoff --release` on both levels of release 1.0, or of release 1.1, each in its own folder under `build/signoff/`; nothing may be open, and the figures are compared with the record |
-| `make eco-acquisition` | release 1.1's ECO alone: `eco/acquisition/rtl.patch` applied to a copy of `rtl/` (`make eco-rtl`), the changed modules synthesized, the patch copied into the partition's released database (`scripts/eco_patch.py`), placed and repaired, routed by the flow clear of the top's wires, a repair round by Vt swaps, the new partition views, and the top read again on them with its netlist, placement and routing kept |
+| `make eco-acquisition` | release 1.1's ECO alone: `eco/acquisition/rtl.patch` applied to a copy of `rtl/` (`make eco-rtl`), the changed modules synthesized, the patch copied into the partition's released database (`scripts/eco_patch.py`), placed and repaired, and routed in place. Only the patch's nets, the nets of new and resized cells and the released nets beside them are routed; every other wire is kept, and the top's wires over the partition are blockages (`flow/eco_route.tcl`). Then a repair round on the extracted parasitics, routed the same way, the new partition views, and the top's routed database with the new partition master, its netlist, placement and routing kept |
 | `make survey-acquisition`, `make survey-acquisition-bad` | the model's acquisition survey of release 1.1 on the survey's and the held-out seeds, and its check failing on release 1.0's loop |
 | `python3 scripts/acquisition_mutants.py` | the own mutants of the false-lock step (`tests/cases/acquisition_mutants/`), each of which the acquisition run must catch (about 12 minutes on 2 jobs) |
 | `make final-rdch_group`, `make final-rdch_top` | the flow to GDS, each stage rerun only when its inputs change |

@@ -81,7 +81,15 @@ partition's edges. A Vt swap round alone no longer closes setup.
 The repair round now runs setup and hold repair with sizing and buffering.
 Released buffers are kept. New and resized cells are legalized, and their
 nets are routed in place the same way (``flow/rdch_group/eco_repair.tcl``).
-It was running when the session ended, so it has no result yet.
+
+Its first run followed the stage again from the refactored in-place route
+(0 violations, 464 s). It read setup -67.6 ps and hold +16.8 ps before
+repair, then crashed at the first Vt swap: signal 11 in the global router's
+callback (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``),
+because the router's incremental mode had not been started. The round now
+starts that mode and routes again the nets of every cell whose master
+changed, Vt swaps included, since in that mode a swap removes the wires of
+its nets. The session ended before a run of this form gave a result.
 
 The top
 -------

@@ -23,22 +23,24 @@ report_worst_slack -min -digits 1
 
 # Repair setup, then hold, on the extracted parasitics
 # Released buffers stay (no buffer removal), so that no start cell goes. The
-# global router is not started, so a swap of masters keeps the wires of the
-# swapped cell's nets (with its callback, swapMaster removed the wires of 29
-# nets, r18).
+# global router must follow the repair: without its incremental mode,
+# swapMaster crashed in its callback (signal 11 in addDirtyNet, r20). In that
+# mode a swap removes the wires of the swapped cell's nets (29 nets in r18),
+# so every cell whose master changed has its nets routed again.
 set masters [dict create]
 foreach inst [$block getInsts] {
     dict set masters [$inst getName] [list [[$inst getMaster] getName] [[$inst getMaster] getWidth]]
 }
 remove_fillers
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+global_route -end_incremental
 
-# New cells, and cells whose footprint changed, are legalized and their nets
-# routed again; a swap to another Vt keeps the footprint, the pins and the
-# wires
+# New cells and cells whose master changed are legalized and their nets
+# routed again; a swap to another Vt keeps its place
 set changed {}
 set added {}
 set swapped 0
@@ -55,11 +57,10 @@ foreach inst [$block getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} base_after
     if {$base_before eq $base_after && $width == [[$inst getMaster] getWidth]} {
         incr swapped
-    } else {
-        lappend changed $inst
     }
+    lappend changed $inst
 }
-puts "ECO repair: [llength $added] new cells, [expr {[llength $changed] - [llength $added]}] resized, $swapped swapped to another Vt"
+puts "ECO repair: [llength $added] new cells, [expr {[llength $changed] - [llength $added] - $swapped}] resized, $swapped swapped to another Vt"
 if {[llength $changed]} {
     source $::env(RDCH_ROOT)/flow/eco_route.tcl
     eco_legalize $block $changed $added

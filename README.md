@@ -53,8 +53,9 @@ The latest form, r20, routes only the patch on the released partition:
 1,592 nets (the patch's 806, and 786 released nets beside the new cells).
 Every other wire of release 1.0 is kept, and the router leaves 0 violations.
 On the flow's extraction, Vt swaps alone leave setup at -8.3 ps. A repair
-round with sizing and buffering, whose new and resized cells are routed the
-same way, is written but has not run to its end. The top now takes the new
+round with sizing and buffering was written, with its new and resized cells
+routed the same way. Its first run crashed in the global router's callback
+at the first swap, and its fix has not yet run to its end. The top now takes the new
 partition master in its routed database, without the DEF round trip that
 caused r19's violations. No `signoff` run has been made on r20's form at
 either level. The record of r20 lists the forms that failed. In r20, release

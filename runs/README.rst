@@ -31,7 +31,7 @@ r17   rdch_group   ECO route  not run      not run    not run  0        183     
 r18   rdch_group   signoff    see r18      0          see r18  0        0       see r18
 r19   rdch_group   signoff    -1.8 ps      -1.8 ps    +16.5 ps 0        0       see r19
 r19   rdch_top     signoff    see r19      0          see r19  0        see r19 see r19
-r20   rdch_group   ECO route  -8.3 ps      see r20    +16.8 ps 0        0       see r20
+r20   rdch_group   ECO route  +16.0 ps     see r20    +16.8 ps 0        0       see r20
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -75,8 +75,9 @@ partition is equivalent to the ECO netlist and LVS-clean but misses setup by
 after a DEF round trip; release 1.1 is not signed off.
 
 r20 routes the patch in place: only 1,592 nets are routed, every other wire
-of release 1.0 is kept, and the router leaves no violation. After Vt swaps,
-setup reads -8.3 ps on the flow's extraction. The top now takes the new
+of release 1.0 is kept, and the router leaves no violation. Its repair round
+(sizing and Vt swaps, routed the same way) reads setup +16.0 ps on its own
+timing. The top now takes the new
 partition master without a DEF round trip. Neither level has a signoff run
 on this form yet. r20 also rebuilt release 1.0's databases byte for byte from
 an empty build folder. Its slack figures are the flow's, not signoff's.

@@ -68,6 +68,8 @@ placement, in-place route     684 s    463 new cells legalized; 1,592 nets route
                                        6, 6, 0 by iteration)
 repair round (Vt swaps only)  66 s     setup -67.6 ps before, -8.3 ps after 19 swaps,
                                        on the flow's extraction; hold +16.8 ps
+repair round (sizing, Vt)     247 s    setup +16.0 ps after 10 changes, their 56
+                                       nets routed in place, 0 violations
 final report, GDS             94 s
 ============================= ======== =============================================
 
@@ -89,7 +91,21 @@ callback (``grt::GlobalRouter::addDirtyNet`` from ``dbInst::swapMaster``),
 because the router's incremental mode had not been started. The round now
 starts that mode and routes again the nets of every cell whose master
 changed, Vt swaps included, since in that mode a swap removes the wires of
-its nets. The session ended before a run of this form gave a result.
+its nets. Its second run stopped in setup repair with RSZ-0074 (rebuffering
+the velocity enable's net, as in r18), so setup repair now only sizes cells
+up, swaps pins and swaps Vt.
+
+The third run passed (``acq_repair`` 247 s, ``acq_final`` 85 s):
+
+- setup -67.6 ps before repair, +16.0 ps after it;
+- hold +16.8 ps before and after;
+- 10 cells changed (7 sized up, 3 swapped to another Vt);
+- their 56 nets routed in place with 0 violations, and 40,090 nets held.
+
+These slacks are the repair stage's own. After repair they rest on
+estimated parasitics for the 56 routed nets, and they are not signoff's.
+The partition's views, the top's ECO and the signoff runs were not made
+before the session ended.
 
 The top
 -------

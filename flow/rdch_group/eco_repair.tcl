@@ -22,7 +22,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # Repair setup, then hold, on the extracted parasitics
-# Released buffers stay (no buffer removal), so that no start cell goes. The
+# Setup repair sizes cells up, swaps pins and swaps Vt: released buffers stay,
+# so that no start cell goes, and rebuffering stopped with RSZ-0074 on the
+# velocity enable's net (r18, and again in r20). The
 # global router must follow the repair: without its incremental mode,
 # swapMaster crashed in its callback (signal 11 in addDirtyNet, r20). In that
 # mode a swap removes the wires of the swapped cell's nets (29 nets in r18),
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(RDCH_ECO_SETUP_MARGIN) -sequence "sizeup,swap,vt_swap" -verbose
 repair_timing -hold -hold_margin $::env(RDCH_ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

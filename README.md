@@ -53,9 +53,10 @@ The latest form, r20, routes only the patch on the released partition:
 1,592 nets (the patch's 806, and 786 released nets beside the new cells).
 Every other wire of release 1.0 is kept, and the router leaves 0 violations.
 On the flow's extraction, Vt swaps alone leave setup at -8.3 ps. A repair
-round with sizing and buffering was written, with its new and resized cells
-routed the same way. Its first run crashed in the global router's callback
-at the first swap, and its fix has not yet run to its end. The top now takes the new
+round sizes cells up, swaps pins and swaps Vt, and routes the changed
+cells' nets the same way. In r20 it took setup from -67.6 ps to +16.0 ps on
+its own timing, with hold at +16.8 ps, 10 changed cells and 0 router
+violations. The top now takes the new
 partition master in its routed database, without the DEF round trip that
 caused r19's violations. No `signoff` run has been made on r20's form at
 either level. The record of r20 lists the forms that failed. In r20, release
@@ -118,9 +119,8 @@ Open items of the layout:
   estimate (r16 record).
 - `signoff`'s DRC runs the deck on a sample of the die's windows, and the
   SRAMs, which have no layout, are black boxes in DRC and LVS.
-- Release 1.1 is not signed off. r20's in-place route of the partition has
-  had no signoff run yet, its repair round has not run to its end, and the
-  top's ECO has not run on the new master swap (r20 record).
+- Release 1.1 is not signed off. r20's partition has had no signoff run
+  yet, and the top's ECO has not run on the new master swap (r20 record).
 - `make signoff` now waits for the top's flow before the partition's ECO, so
   it takes longer than r16's 2 h 37 min. A whole run from an empty build
   folder has not been made for release 1.1 yet. Release 1.0's part took

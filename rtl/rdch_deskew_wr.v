@@ -16,6 +16,9 @@ module rdch_deskew_wr (
     input  wire         restart,
     input  wire         restarting,
     input  wire         hold,
+    input  wire         adc_reset,
+    input  wire         stopped_tick,
+    output wire         symbol_tick,
     output wire [127:0] track_count,
     output wire [7:0]   joined,
     output wire [7:0]   pending,
@@ -56,6 +59,7 @@ module rdch_deskew_wr (
     reg  [7:0]   write_byte;
 
     wire [15:0]  count0;
+    wire         stopped_count;
     wire [15:0]  level_difference;
     wire [15:0]  free_difference;
     wire         at_level;
@@ -78,17 +82,23 @@ module rdch_deskew_wr (
     end
 
     // Count every sample, enabled or not
+    // While the converter is in reset, every count also takes the symbols that
+    // track 0 of the first running group receives, so a stopped group comes
+    // back in its place.
     assign count0 = count[track0];
+    assign symbol_tick = valid0 && (track0 == 3'd0);
+    assign stopped_count = adc_reset && stopped_tick;
 
     generate
         for (track = 0; track < 8; track = track + 1) begin : g_count
             localparam [2:0] INDEX = track;
+            wire sampled = valid0 && (track0 == INDEX);
 
             always @(posedge clk) begin
                 if (rst) begin
                     count[track] <= 16'd0;
-                end else if (valid0 && (track0 == INDEX)) begin
-                    count[track] <= count0 + 16'd1;
+                end else if (sampled || stopped_count) begin
+                    count[track] <= count[track] + {14'd0, sampled && stopped_count, sampled != stopped_count};
                 end
             end
 

@@ -71,6 +71,8 @@ module rdch_top (
 
     reg  [3:0]   group_lock;
     reg  [3:0]   group_adc_reset;
+    wire [3:0]   symbol_tick;
+    reg          stopped_tick;
     reg  [63:0]  lost_words;
     wire [79:0]  group_freq;
     wire [63:0]  group_skew;
@@ -344,10 +346,21 @@ module rdch_top (
             group_adc_reset <= 4'd0;
             lost_words <= 64'd0;
         end else begin
-            group_lock <= sts_lock;
+            group_lock <= sts_lock & ~sts_adc_reset;
             group_adc_reset <= sts_adc_reset;
             lost_words <= sts_lost_words;
         end
+    end
+
+    // Symbol ticks of the first running group, for the counts of stopped groups
+    always @* begin
+        casez (group_adc_reset)
+            4'b???0: stopped_tick = symbol_tick[0];
+            4'b??01: stopped_tick = symbol_tick[1];
+            4'b?011: stopped_tick = symbol_tick[2];
+            4'b0111: stopped_tick = symbol_tick[3];
+            default: stopped_tick = 1'b0;
+        endcase
     end
 
     // Head velocity
@@ -381,6 +394,9 @@ module rdch_top (
         .restart(restart),
         .restarting(restarting),
         .hold(deskew_hold),
+        .adc_reset(group_adc_reset[0]),
+        .stopped_tick(stopped_tick),
+        .symbol_tick(symbol_tick[0]),
         .track_count(track_count[127:0]),
         .joined(joined[7:0]),
         .pending(pending[7:0]),
@@ -408,6 +424,9 @@ module rdch_top (
         .restart(restart),
         .restarting(restarting),
         .hold(deskew_hold),
+        .adc_reset(group_adc_reset[1]),
+        .stopped_tick(stopped_tick),
+        .symbol_tick(symbol_tick[1]),
         .track_count(track_count[255:128]),
         .joined(joined[15:8]),
         .pending(pending[15:8]),
@@ -435,6 +454,9 @@ module rdch_top (
         .restart(restart),
         .restarting(restarting),
         .hold(deskew_hold),
+        .adc_reset(group_adc_reset[2]),
+        .stopped_tick(stopped_tick),
+        .symbol_tick(symbol_tick[2]),
         .track_count(track_count[383:256]),
         .joined(joined[23:16]),
         .pending(pending[23:16]),
@@ -462,6 +484,9 @@ module rdch_top (
         .restart(restart),
         .restarting(restarting),
         .hold(deskew_hold),
+        .adc_reset(group_adc_reset[3]),
+        .stopped_tick(stopped_tick),
+        .symbol_tick(symbol_tick[3]),
         .track_count(track_count[511:384]),
         .joined(joined[31:24]),
         .pending(pending[31:24]),

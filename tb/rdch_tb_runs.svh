@@ -648,6 +648,42 @@
 
   // adc_reset: each converter reset alone, short then long
 
+  // Test a next row of track 8g against the join rows of group g. Track 8g+t joins
+  // at that row plus its offset less the offset of track 8g, or one row lower when
+  // the converter reset cut its frame. A track whose row lay below WL holds the
+  // level, so all such tracks join at the one level that they hold, which is no
+  // higher than the level read once the join was seen.
+  function automatic bit joins_fit(input int group, input int join_rows [8], input int join_levels [8],
+                                   input int level_low, input int row);
+    int spread;
+    int next_row;
+    int held;
+    bit own;
+    held = -1;
+    for (int t = 0; t < 8; t++) begin
+      spread = int'(cfg_offset[8 * group + t]) - int'(cfg_offset[8 * group]);
+      next_row = row + spread;
+      own = join_rows[t] == next_row || (t > 0 && join_rows[t] == next_row - 1);
+
+      // join no lower than the level at the return
+      if (join_rows[t] < level_low) begin
+        return 0;
+      end
+
+      // wait below the level otherwise
+      if (!own) begin
+        if (join_rows[t] > join_levels[t] || next_row - ((t > 0) ? 1 : 0) >= join_rows[t]) begin
+          return 0;
+        end
+        if (held >= 0 && join_rows[t] != held) begin
+          return 0;
+        end
+        held = join_rows[t];
+      end
+    end
+    return 1;
+  endfunction
+
   // +groups names one or more pairs of groups, separated by commas. In each pair
   // the first group takes the short reset and the second the long one.
   task automatic run_adc_reset();
@@ -665,6 +701,33 @@
     int index_asserted;
     int edges_in_reset;
     int expected_lost;
+    int level_release;
+    int level_joined;
+    int rows_before;
+    int joined_count;
+    int level_low;
+    int level_high;
+    int level_now;
+    bit reset_seen;
+    bit return_seen;
+    int others_lowest;
+    int place_low;
+    int place_high;
+    int fit_low;
+    int fit_high;
+    int fit_count;
+    int join_rows [8];
+    int join_levels [8];
+    bit join_seen [8];
+    logic [31:0] join_before [8];
+    logic [31:0] join_last [8];
+    logic [31:0] value;
+    logic [31:0] dropped_before;
+    logic [31:0] dropped;
+    realtime asserted_time;
+    realtime release_time;
+    string rows_text;
+    string fit_text;
     if (!$value$plusargs("groups=%s", order)) begin
       order = "01";
     end
@@ -692,19 +755,45 @@
         groups[0] = pair[0] - 8'd48;
         groups[1] = pair[1] - 8'd48;
         lengths[0] = (groups[0] % 2 == 0) ? 2.5 : ADC_PERIOD;
-        lengths[1] = (groups[0] % 2 == 0) ? 400.0 : 1000.0;
+
+        // The 3.7 us reset outlasts the 256-row buffer, which fills in 2.4 us at 108 Mrows/s.
+        lengths[1] = (groups[0] % 2 == 0) ? 400.0 : 3700.0;
       end
       group = groups[step % 2];
       read_lost_words(lost_before);
       read_level(level);
+      reg_read(REG_ROWS_DROPPED, dropped_before);
+      for (int t = 0; t < 8; t++) begin
+        reg_read(REG_TRACK_JOIN + 12'(4 * (8 * group + t)), join_before[t]);
+      end
       for (int t = 0; t < 8; t++) begin
         lane_close(8 * group + t, 0, level);
+      end
+      level_release = level;
+
+      // wait for lock before a long reset
+      if (lengths[step % 2] > 100.0) begin
+        phase($sformatf("wait for group %0d to lock", group));
+        start = $realtime;
+        forever begin
+          reg_read(REG_GROUP_STATUS, status);
+          if (status[8 * group]) begin
+            break;
+          end
+          if ($realtime - start > 5000.0) begin
+            check(0, $sformatf("group %0d has not locked within 5 us before the reset of its converter (GROUP_STATUS %08h)",
+                               group, status));
+            break;
+          end
+          #20.0;
+        end
       end
 
       phase($sformatf("assert adc_rst_n%0d for %0.1f ns", group, lengths[step % 2]));
       @(negedge adc_clk[group]);
       #1.0;
       adc_rst_n[group] = 1'b0;
+      asserted_time = $realtime;
       index_asserted = adc_index[group];
       if (lengths[step % 2] > 100.0) begin
         #150.0;
@@ -714,7 +803,24 @@
                 $sformatf("GROUP_STATUS %08h during the reset of converter %0d: converter-in-reset of group %0d is %0d",
                           status, group, n, status[8 * n + 1]));
         end
-        #(lengths[step % 2] - 150.0 - 8.0);
+        check(status[8 * group +: 8] == 8'h06,
+              $sformatf("GROUP_STATUS %08h 150 ns into the reset of converter %0d: byte %0d reads %02h, expected 06 for a group locked before the reset",
+                        status, group, group, status[8 * group +: 8]));
+
+        // check that the tracks have left
+        for (int t = 0; t < 8; t++) begin
+          reg_read(REG_TRACK_JOIN + 12'(4 * (8 * group + t)), value);
+          check(!value[16], $sformatf("TRACK_JOIN_%0d reads %08h during the reset of converter %0d, the track must have left",
+                                      8 * group + t, value, group));
+        end
+
+        // check the status again just before the release
+        #(asserted_time + lengths[step % 2] - 40.0 - $realtime);
+        reg_read(REG_GROUP_STATUS, status);
+        check(status[8 * group +: 8] == 8'h06,
+              $sformatf("GROUP_STATUS %08h %0.0f ns into the reset of converter %0d: byte %0d reads %02h, expected 06",
+                        status, $realtime - asserted_time, group, group, status[8 * group +: 8]));
+        read_level(level_release);
         @(negedge adc_clk[group]);
         #1.0;
       end else begin
@@ -723,12 +829,41 @@
 
       // the next converter word simply follows on the first edge after the release
       adc_rst_n[group] = 1'b1;
+      release_time = $realtime;
       edges_in_reset = adc_index[group] - index_asserted;
 
       // A short reset reaches GROUP_STATUS only after the converter-side synchronizer
       // and the exchange, so the status is first given time to show it.
       phase($sformatf("wait for converter %0d to leave its reset exchange", group));
-      #200.0;
+
+      // Bound the level at the group's return between the last reading before a
+      // GROUP_STATUS read that still shows bit 1 and the first reading after one
+      // that shows it clear.
+      level_low = level_release;
+      level_high = -1;
+      reset_seen = lengths[step % 2] > 100.0;
+      return_seen = 0;
+      while (level_high < 0) begin
+        read_level(level_now);
+        if (return_seen || $realtime - release_time > 2000.0 || (!reset_seen && $realtime - release_time > 200.0)) begin
+          level_high = level_now;
+        end else begin
+          reg_read(REG_GROUP_STATUS, status);
+          if (status[8 * group + 1]) begin
+            reset_seen = 1;
+            level_low = level_now;
+          end else begin
+            return_seen = reset_seen;
+          end
+        end
+      end
+      if (!return_seen) begin
+        note($sformatf("the return of group %0d was not seen on GROUP_STATUS, so its level is bounded only by %0d and %0d",
+                       group, level_low, level_high));
+      end
+      if ($realtime - release_time < 200.0) begin
+        #(release_time + 200.0 - $realtime);
+      end
       start = $realtime;
       forever begin
         reg_read(REG_GROUP_STATUS, status);
@@ -748,6 +883,118 @@
       end
       reg_write(REG_GROUP_STATUS, 32'h4 << (8 * group));
       reg_expect(REG_GROUP_STATUS, 0, $sformatf("GROUP_STATUS after clearing group %0d", group), 32'h06060606);
+
+      // wait for the group's tracks to join again
+      phase($sformatf("wait for the tracks of group %0d to join again", group));
+      joined_count = 0;
+      for (int t = 0; t < 8; t++) begin
+        join_seen[t] = 0;
+        join_rows[t] = -1;
+        join_levels[t] = -1;
+      end
+      while (joined_count < 8 && $realtime - release_time < 3000.0) begin
+        for (int t = 0; t < 8; t++) begin
+          if (!join_seen[t]) begin
+            reg_read(REG_TRACK_JOIN + 12'(4 * (8 * group + t)), join_last[t]);
+            if (join_last[t][16] && join_last[t] != join_before[t]) begin
+              join_seen[t] = 1;
+              join_rows[t] = int'(join_last[t][15:0]);
+              joined_count++;
+            end
+          end
+        end
+
+        // bound the level at each new join
+        read_level(level_now);
+        for (int t = 0; t < 8; t++) begin
+          if (join_seen[t] && join_levels[t] < 0) begin
+            join_levels[t] = level_now;
+          end
+        end
+        if (joined_count < 8) begin
+          #20.0;
+        end
+      end
+      read_level(level_joined);
+      reg_read(REG_ROWS_DROPPED, dropped);
+      for (int t = 0; t < 8; t++) begin
+        check(join_seen[t],
+              $sformatf("track %0d has not joined again %0.0f ns after a %0.1f ns reset of converter %0d: TRACK_JOIN_%0d %08h (%08h before the reset), LEVEL %0d, ROWS_DROPPED %0d",
+                        8 * group + t, $realtime - release_time, lengths[step % 2], group, 8 * group + t, join_last[t],
+                        join_before[t], level_joined, dropped));
+      end
+
+      // Work out the place of track 8g without the stop. The converters were released
+      // together, so every group's counts run within a symbol of each other, and while
+      // group g is away the lowest offset among the other groups' enabled tracks sets
+      // the level. Track 8g would then sit as far above the level at the return as its
+      // offset is above that lowest offset.
+      others_lowest = 256;
+      for (int lane = 0; lane < 32; lane++) begin
+        if (lane / 8 != group && cfg_enable[lane] && cfg_offset[lane] < others_lowest) begin
+          others_lowest = cfg_offset[lane];
+        end
+      end
+      place_low = level_low + int'(cfg_offset[8 * group]) - others_lowest;
+      place_high = level_high + int'(cfg_offset[8 * group]) - others_lowest;
+
+      // check the join rows against one advance of the group's counts
+      if (joined_count == 8) begin
+        rows_text = "";
+        for (int t = 0; t < 8; t++) begin
+          rows_text = {rows_text, $sformatf(" %0d (offset %0d, LEVEL %0d once seen)", join_rows[t], cfg_offset[8 * group + t],
+                                            join_levels[t])};
+        end
+        fit_count = 0;
+        fit_low = 0;
+        fit_high = 0;
+        for (int row = place_low - 512; row <= place_high + 512; row++) begin
+          if (joins_fit(group, join_rows, join_levels, level_low, row)) begin
+            if (fit_count == 0) begin
+              fit_low = row;
+            end
+            fit_high = row;
+            fit_count++;
+          end
+        end
+        if (fit_count == 0) begin
+          fit_text = "none";
+        end else if (fit_low == place_low - 512) begin
+          fit_text = $sformatf("at most %0d", fit_high);
+        end else if (fit_low == fit_high) begin
+          fit_text = $sformatf("%0d", fit_low);
+        end else begin
+          fit_text = $sformatf("%0d to %0d", fit_low, fit_high);
+        end
+        note($sformatf("group %0d joined again at rows%s, LEVEL %0d to %0d at the return and %0d after, R %s, place without the stop %0d to %0d",
+                       group, rows_text, level_low, level_high, level_joined, fit_text, place_low, place_high));
+        check(fit_count > 0,
+              $sformatf("join rows%s of group %0d fit no one advance of its counts, with LEVEL %0d to %0d at the return",
+                        rows_text, group, level_low, level_high));
+
+        // expect R within 16 rows of the place without the stop
+        check(fit_count > 0 && fit_low >= place_high - 16 && fit_high <= place_low + 16,
+              $sformatf("group %0d came back with R %s after a %0.1f ns reset of converter %0d, the place without the stop is %0d to %0d",
+                        group, fit_text, lengths[step % 2], group, place_low, place_high));
+      end else begin
+        check(0, $sformatf("group %0d has no place after a %0.1f ns reset of converter %0d: %0d of 8 tracks joined again, the place without the stop is %0d to %0d",
+                           group, lengths[step % 2], group, joined_count, place_low, place_high));
+      end
+
+      // expect rows to keep coming with nothing dropped
+      rows_before = seg_rows[0];
+      start = $realtime;
+      while (seg_rows[0] < rows_before + 150 && $realtime - start < 2500.0) begin
+        #10.0;
+      end
+      read_level(level);
+      reg_read(REG_ROWS_DROPPED, dropped);
+      check(seg_rows[0] >= rows_before + 150,
+            $sformatf("only %0d rows in 2.5 us after the reset of converter %0d, LEVEL %0d, ROWS_DROPPED %0d",
+                      seg_rows[0] - rows_before, group, level, dropped));
+      check(dropped == dropped_before, $sformatf("ROWS_DROPPED went from %0d to %0d over the reset of converter %0d",
+                                                 dropped_before, dropped, group));
+      expect_no_restart();
 
       wait_rows(0, seg_rows[0] + 150, 20000.0, "after the converter reset");
       read_lost_words(lost_after);

@@ -265,10 +265,13 @@ sides of every crossing consistent. A simple start-up is:
 
 1. Hold every reset low while the clocks start.
 2. Release ``core_rst_n``, ``aresetn`` and ``fmt_rst_n``.
-3. Write the coefficient sets into the coefficient window and start a
-   load-only turnaround (TURN = 0x3). Wait until TURN reads not busy.
-4. Write the track offsets, CONTROL, and then TRACK_ENABLE.
-5. Release ``adc_rst_n0`` to ``adc_rst_n3``.
+3. Release ``adc_rst_n0`` to ``adc_rst_n3``, and wait until bit 1 of every
+   byte of GROUP_STATUS reads 0.
+4. Write the coefficient sets into the coefficient window and start a
+   load-only turnaround (TURN = 0x3). Wait until TURN reads not busy. The
+   direction is forward after reset, so this load brings in the reverse set
+   and leaves the direction at reverse (TURN reads 0x2).
+5. Write the track offsets, CONTROL, and then TRACK_ENABLE.
 
 Rows appear on the ``det_`` port once every enabled track has written them.
 Read REBASE to find which symbol of each track a row holds: row ``n`` carries
@@ -287,7 +290,8 @@ aresetn      Returns the AXI registers to their reset values. This disables all 
              the deskew level holds. A turnaround already running completes.
 adc_rst_nN   Stops partition N, which keeps its loop state. The top leaves the group out of
              the velocity average, treats its tracks as disabled and sets its
-             alignment-lost flag.
+             alignment-lost flag. Its tracks join again after the reset, within 16 rows
+             of their place.
 fmt_rst_n    Clears the read side and holds ``det_valid`` low. The core side restarts the
              row numbering, and every lane keeps its alignment.
 ============ =============================================================================
@@ -305,14 +309,21 @@ Accesses to the coefficient window wait until it ends. TURN[7:4] shows the
 partitions that were skipped because their converter was in reset.
 
 GROUP_STATUS reports lock, converter reset and alignment loss for each group.
-After a converter reset, that group's lanes are written again from the join
-rows that TRACK_JOIN reports, but its samples no longer line up with those of
-the other groups until you re-offset its tracks. Write 1 to the alignment-lost
-bit once you have done so.
+After a converter reset of any length, that group's tracks join again by
+themselves, and its lanes are written again from the join rows that
+TRACK_JOIN reports. While the converter is in reset, the group's symbol counts
+run on with those of the first running group, so its samples come back within
+16 rows of their place. Check the group's alignment
+in the deskewed rows, re-offset its tracks where needed, and then write 1 to
+the alignment-lost bit.
 
-ROWS_DROPPED counts rows lost to detector stalls. After a stall the rows are
-renumbered, so the detector sees consecutive rows with a gap in time, never a
-repeated or partly written row.
+ROWS_DROPPED counts the rows lost to overflow, after a detector stall or when
+the rows that the enabled tracks write at any one time (their offsets plus the
+differences of their symbol counts) spread by more than 253. Keep that spread
+within 253 rows. A restart does not change it, so a larger spread overflows
+again after every restart and almost no row reaches the detector. After an
+overflow the rows are renumbered, so the detector sees consecutive rows with a
+gap in time, never a repeated or partly written row.
 
 Known limitations
 -----------------
@@ -321,7 +332,8 @@ The timing loop acquires from reset without a preamble. In release 1.0, 42
 of the 64 start phases of the reference model's acquisition survey are locked
 after 2,000 frames (``model/lock_survey.py``), and the others settle in a
 Mueller-Muller false lock near half a symbol or with a wrong skew, which only
-a core reset of all four groups clears. Release 1.1 steps a group that has
+a core reset of all four groups clears. The release 1.1 patch of the
+partition, which is written and tested but not laid out, steps a group that has
 not yet locked by half a symbol after 10 lock windows without lock, about
 3 us at 135 MHz (the plan's false-lock step). On the survey's seeds all 64
 starts then lock, and on the four held-out seeds 63 of 64. The step has costs
@@ -337,15 +349,6 @@ that you should know of:
 * Once a group has locked, it never steps again until a core reset or until
   you open and close its loop (CONTROL bit 0), so a group that loses lock in
   traffic behaves as in release 1.0.
-
-A group whose converter stays in reset long enough to fall more than 256 rows
-behind the others (about 2.4 us at 135 MHz) cannot rejoin by itself. When it
-comes back, its tracks hold the level, the other groups fill the buffer, and
-each overflow ends in a restart that leaves the group as far behind as before.
-The restarts go on until software steps in. Disable that group's tracks in TRACK_ENABLE
-while its converter is in reset, and re-offset them before you enable them
-again. This case has not been simulated, because the testbench's longest
-converter reset is 1 us.
 
 The velocity feedback (CONTROL bit 3) averages the groups' words in whatever
 core cycle they arrive, and the groups run on independent converter clocks.

@@ -62,8 +62,9 @@ rows always come in row order.
 The AXI4-Lite slave has no PROT signals. It serves one access at a time. A
 write is accepted when both its address and its data have arrived, in either
 order, and answered on B. When a complete write and a read are pending in the
-same cycle, the write is served first. Byte strobes apply to every writable
-register and to the coefficient window. An unmapped address reads 0 and
+same cycle, the write is served first. Address bits 1:0 are ignored, and
+the byte strobes select the bytes that a write changes, in every writable
+register and in the coefficient window. An unmapped address reads 0 and
 ignores writes, with OKAY.
 
 Partition ports
@@ -126,9 +127,10 @@ offset name             access reset        fields
 0x010  TRACK_ENABLE     RW     0x0          bit T enables track T in the deskew
 0x014  TURN             RW     0x0          write: [0] start a turnaround, [1] load only; read: [0] busy,
                                             [1] direction (0 forward), [7:4] groups skipped by the last one
-0x018  GROUP_STATUS     RO/W1C 0x0          byte N: [0] lock, [1] converter in reset, [2] alignment lost
-                                            (sticky, write 1 to clear); reads 0x06 in byte N while
-                                            converter N is held in reset
+0x018  GROUP_STATUS     RO/W1C 0x0          byte N: [0] lock, [1] converter side in reset or in its
+                                            reset exchange, [2] alignment lost (sticky, write 1 to
+                                            clear, no effect while [1] reads 1); reads 0x06 in byte N
+                                            while converter N is held in reset
 0x01C  LEVEL            RO     0x0          [15:0] write level WL
 0x020  REBASE           RO     0x0          [15:0] B, [31:16] the row WL at which the last restart took effect
 0x024  ROWS_DROPPED     RO     0x0          rows dropped by overflow, saturating
@@ -164,9 +166,12 @@ holds tap ``k`` of track ``T`` for direction ``dir`` in bits
 ``16(k mod 4)+15:16(k mod 4)``.
 
 Writing TRACK_OFFSET_T or clearing bit T of TRACK_ENABLE makes track T leave
-the level. GROUP_STATUS, LEVEL, REBASE, ROWS_DROPPED, HEAD_*, LOST_WORDS_N,
-GROUP_* and TRACK_JOIN_T read core-side values, which are timed into ``aclk``
-as one synchronous pair.
+the level. The rows that the enabled tracks write at any one time (their
+offsets plus the differences of their symbol counts) must spread by at most
+253, and a larger spread overflows the buffer again after every restart, so
+almost no row reaches the detector. GROUP_STATUS, LEVEL, REBASE, ROWS_DROPPED,
+HEAD_*, LOST_WORDS_N, GROUP_* and TRACK_JOIN_T read core-side values, which
+are timed into ``aclk`` as one synchronous pair.
 
 Lock and the false-lock step
 ----------------------------
@@ -174,9 +179,11 @@ Lock and the false-lock step
 Byte N of GROUP_STATUS bit 0 is the lock flag of partition N. The partition
 counts its events in windows of 256, which is 32 symbols of each track or
 about 0.3 us at a converter rate of 135 MHz. At the end of each window the
-flag shows whether that window had fewer than 16 misses.
+flag shows whether that window had fewer than 16 misses. The flag reads 0
+while the partition's converter side is in reset.
 
-From release 1.1, a partition whose loop is closed (CONTROL bit 0) and that
+With the release 1.1 patch, which the laid-out design does not contain, a
+partition whose loop is closed (CONTROL bit 0) and that
 has not yet had a window with lock steps its head phase by half a symbol when
 10 windows in a row have ended without lock. The step clears its skew S, and
 its frequency F and skew rate R too unless the velocity feedback is on. A
@@ -204,8 +211,9 @@ CONTROL write that clears bit 0                 the count clears and the step is
 CONTROL write that sets bit 0                   the count starts from 0
 LOOP_SHIFT or STEP write                        the count is kept; a new target A changes what
                                                 counts as a miss from the next event on
-velocity feedback on (CONTROL bit 3)            the step moves the phase and clears S; F and R
-                                                keep their values
+velocity feedback on (CONTROL bit 3)            the step moves the phase and clears S, and F and
+                                                R are not cleared and take the event's correction
+                                                as usual
 core_rst_n                                      the count clears and the step is armed
 adc_rst_nN                                      partition N stops and keeps its count
 =============================================== =================================================
@@ -218,6 +226,8 @@ requests                                             outcome
 ==================================================== =========================================================
 AXI window access during a turnaround                the access waits until the turnaround has ended
 turnaround start during an AXI window access         the turnaround starts after the access has ended
+turnaround start during a turnaround                 the TURN write waits, and a second turnaround starts
+                                                     when the first has ended
 LMS update and a load of one coefficient             the load wins and the track's in-flight updates are dropped
 LMS update and a read of one coefficient             the read returns the value after that stage's update
 deskew write and read of one row                     cannot meet: a row is read only below WL and written only
@@ -234,10 +244,13 @@ Resets
 Each reset can be asserted alone at any time. The reset synchronizer sets its
 first two flops at once and passes the reset through two more on the clock, so
 the logic of the domain is cleared on the third clock edge after the reset is
-asserted. A transfer that completes before then is a normal transfer.
-From then on no port accepts a transfer while the logic behind it is in reset
-or in its reset exchange, and an access in the first cycle after a reset ends
-waits until the exchange is over.
+asserted. A transfer that completes before then is a normal transfer, except
+on the converter port, which takes and counts no word after ``adc_rst_nN``
+falls. A row that the ``det_`` port transfers on the third edge itself still
+completes, as a row of the old numbering. From then on no port accepts a
+transfer while the logic behind it is in reset or in its reset exchange, and
+an access in the first cycle after a reset ends waits until the exchange is
+over.
 
 A converter word that arrives while its converter side is still in reset is
 neither taken nor counted. One that arrives while that side is out of reset
@@ -250,17 +263,26 @@ core_rst_n   Every core register of both levels returns to its reset value, whic
              loops, coefficients, counts, levels, B and the dropped-row count. The SRAMs keep
              their contents. Each converter side and the detector side hold their crossings
              cleared through the exchange, so no stale word or row appears. Words lost on the
-             converter side are counted. AXI accepts no transfer, and an access to the
-             coefficient store already accepted ends with SLVERR. Configuration registers
-             keep their values.
+             converter side are counted. Every group's symbol counts restart with its own
+             converter side, so the reset sets the alignment-lost flag of every group, and
+             byte N of GROUP_STATUS reads 0x06 until converter side N has left the exchange
+             that the reset starts. AXI accepts no transfer, and an access to the coefficient
+             store already accepted ends with SLVERR. That access may or may not have been
+             made, and a window write leaves the other half of its 64-bit word unchanged.
+             Configuration registers keep their values.
 aresetn      The AXI registers return to their reset values, so every track is disabled and
              the deskew level holds. The core side drops any AXI access in flight and its
              completion, and the slave accepts no transfer until the exchange is over. A
-             turnaround already running completes.
+             dropped access may or may not have been made, and a window write leaves the
+             other half of its 64-bit word unchanged. A turnaround already running
+             completes.
 adc_rst_nN   The converter side of partition N clears and its FIFO accepts no word through
              the exchange. Partition N stops, reports ``sts_adc_reset``, ends coefficient
              requests with an error and keeps its loop state. The top leaves it out of the
              velocity average, treats its tracks as disabled and sets its alignment-lost flag.
+             The symbol counts of its tracks run on with those of the first running
+             partition, so after a reset of any length its tracks join again within 16 rows
+             of their place.
 fmt_rst_n    The read side clears its level and skid buffer and holds ``det_valid`` low. The
              core side clears its write level and restarts, so rows are numbered again and
              every lane keeps its alignment.

@@ -299,9 +299,10 @@ it.
 
 *False-lock step (release 1.1).* With the loop enabled, and until the first
 window with lock since reset or since the loop was closed, the group counts
-the windows in a row that end without lock. When the tenth ends, the
-correction of the event that closed it also flips bit 19 of ``Theta`` and
-clears ``S``, and ``F`` and ``R`` too unless the velocity feedback is on.
+the windows in a row that end without lock. When the tenth ends, in the
+cycle of the correction of the event that closed it, ``Theta`` takes its
+usual update and then has bit 19 inverted, and ``S``, and ``F`` and ``R``
+with the velocity feedback off, become 0 in place of their update.
 Flipping bit 19 moves the head phase by half a symbol, forward or back, and
 leaves the integer part of ``Theta`` as it was. The offsets ``O[t]`` are
 kept. A window with lock, an open loop or reset clears the count. Once the
@@ -434,7 +435,10 @@ rows of 256 bits. Column ``g`` holds the tracks of partition ``g`` in two
 
 Each track keeps a 16-bit symbol count ``cnt``, which counts every sample the
 partition sends for it from the core reset on, whether the track is enabled
-or not. Its row is ``cnt + offset - B`` modulo 2^16, where ``offset`` is its
+or not. While a partition's converter is in reset, the counts of its eight
+tracks also advance together, by one for each sample that track 0 of the
+lowest-numbered running partition sends, because the tape moves on while the
+partition sends nothing. Its row is ``cnt + offset - B`` modulo 2^16, where ``offset`` is its
 programmed offset and ``B`` is the rebase value. The read level ``RL`` is the
 first row not yet read from the SRAMs, and row ``r`` is free while
 ``r < RL + 256``. Row comparisons are modulo 2^16 and signed.
@@ -453,7 +457,9 @@ own row reaches it, so it never misses a row. A track that is ahead of the
 level joins at once, and its lane of the rows between the level and its join
 row is not written. The join row register tells you where its data starts.
 When a group's converter is in reset, its tracks are treated as disabled and
-the group's alignment-lost flag is set.
+the group's alignment-lost flag is set. After the reset its rows are back
+within 16 rows of their place, whatever the length of the reset, and its
+tracks join again by the rules above.
 
 A restart renumbers the rows. It happens when a track is enabled while no
 track has joined (a converter leaving reset counts as enabling its tracks, and
@@ -478,6 +484,29 @@ The read side reads row ``RL`` from the four SRAMs of its bank when ``RL``
 differs from the synchronized ``WL`` and the two-entry skid buffer has room,
 and sends the rows in order on the ``det_`` stream.
 
+Row ``r`` shares its SRAM address with row ``r - 256``, so a leading track can
+write it only once that row has been read and the read has come back to the
+writers. From the count register of the last track to write a row to the
+free limit that the writers compare with, this round trip passes 12
+``clk_core`` registers and 5 ``fmt_clk`` registers, 18.7 ns when each
+crossing waits a whole cycle:
+
+* the leaf and the five levels of the minimum tree, ``WL`` and its Gray
+  register (``clk_core``)
+* two synchronizer stages, the read side's ``WL`` and ``RL`` and the Gray
+  register of ``RL`` (``fmt_clk``)
+* two synchronizer stages, ``RL`` and the free limit (``clk_core``).
+
+``RL`` moves when a row leaves the SRAMs, so the skid buffer adds nothing
+while the detector takes rows. A track writes at most one row per converter
+word (7.4 ns at 135 MHz, and 108 M rows/s on average at 1.25 samples per
+symbol), so the round trip takes 2.5 rows, rounded up to 3. The rows that the
+enabled tracks write at any one time (their offsets plus the differences of
+their symbol counts) can therefore spread by at most 256 - 3 = 253. Three
+converter words take 22.2 ns, which leaves room for a synchronizer that
+resolves a cycle late. A restart does not change the spread, so a larger
+spread overflows again after every restart.
+
 Coefficient store
 ~~~~~~~~~~~~~~~~~
 
@@ -490,7 +519,10 @@ direction, loads the set of the other direction into the partitions and flips
 the direction. It works on the four partitions side by side and loads one tap at
 a time, so while it runs a track works with a mix of the two sets. A partition whose
 converter is in reset is skipped. Its saved set is left as it was and it loads
-nothing. A load-only turnaround skips the save.
+nothing. A partition whose converter enters reset during a turnaround stops
+there. What it saved and loaded until then stays, the rest is neither saved
+nor loaded, and TURN[7:4] marks it skipped. A load-only turnaround skips the
+save.
 
 The AXI window reaches the SRAM 32 bits at a time. A write is a
 read-modify-write of the 64-bit word, and a read returns half a word. Both wait

@@ -8,14 +8,13 @@ JOBS ?= 8
 .PHONY: help ci cases model-test bench bench-group early signoff-group signoff-top signoff
 
 help:
-	@echo "make ci            CI set: model self-test, lock, design, bench, mutants, partition through placement, early checks, release 1.1's bench and survey"
+	@echo "make ci            CI set: model self-test, lock, design, bench, mutants, partition through placement, early checks"
 	@echo "make cases         regenerate tests/cases from the reference model"
 	@echo "make model-test    reference model self-test and long run"
 	@echo "make bench         signoff lock, design and bench checks at both levels"
 	@echo "make mutant-proofs equivalence proofs of the mutants that no bench run can catch"
 	@echo "make place-rdch_group / place-rdch_top   flow through placement"
-	@echo "make signoff       release 1.0's databases, then the ECO of release 1.1 at both levels, its signoff runs and own checks"
-	@echo "make signoff-1.0   every level of release 1.0 to GDS, a whole signoff run of each and the own checks"
+	@echo "make signoff       every level to GDS, a whole signoff run of each and the own checks"
 	@echo "make handoff       GDS, LEF, Liberty, netlists, SPEF, SDC and skew schedule of each level in build/handoff"
 	@echo "make die-picture RUN=rNN   picture of the top's whole die in runs/images"
 
@@ -37,21 +36,19 @@ TOP_BASE = build/flow/rdch_top/results/asap7/rdch_top/base
 # Cores of each part
 # Together the parts stay within 15 cores. The flow runs one tool at a time,
 # and only global placement is threaded, so most cores go to the top's mutants.
-CI_PARTS = 8
+CI_PARTS = 7
 CI_CORES_FUNCTION_TOP = 9
 CI_CORES_FUNCTION_GROUP = 3
 CI_CORES_EARLY_GROUP = 4
 CI_CORES_EARLY_TOP = 6
-CI_CORES_ACQUISITION = 3
 
-.PHONY: ci-acquisition
 .PHONY: ci-parts ci-model ci-function ci-function-top ci-function-group ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci:
 	$(MAKE) --no-print-directory -j $(CI_PARTS) --output-sync=line ci-parts
 	@echo "ci: every part passed"
 
-ci-parts: ci-model ci-function ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset ci-acquisition
+ci-parts: ci-model ci-function ci-mutant-proofs ci-early-group ci-early-top ci-floorplan-fault ci-xreset
 
 ci-model:
 	$(PYTHON) model/test_model.py
@@ -63,15 +60,6 @@ ci-function-top:
 
 ci-function-group:
 	$(SIGNOFF) run signoff/rdch_group.toml --only lock,design,coverage --out build/signoff/ci_function_rdch_group -j $(CI_CORES_FUNCTION_GROUP)
-
-# Release 1.1: its bench on the patched RTL, and the acquisition survey on
-# the survey's seeds with its failure on release 1.0's loop
-ci-acquisition:
-	$(MAKE) --no-print-directory eco-rtl
-	$(SIGNOFF) run signoff/rdch_top_acquisition.toml --only lock,design,bench --out build/signoff/ci_acquisition_rdch_top \
-	    -j $(CI_CORES_ACQUISITION)
-	cd model && $(PYTHON) lock_survey.py --release 1.1 --check
-	$(MAKE) --no-print-directory survey-acquisition-bad
 
 # One core: Yosys and ABC, about four minutes
 ci-mutant-proofs: mutant-proofs
@@ -112,7 +100,6 @@ mutant-proofs:
 
 -include flow/flow.mk
 -include scripts/handoff.mk
--include eco/eco.mk
 
 # Own checks
 -include scripts/own_checks.mk
@@ -151,7 +138,7 @@ SIGNOFF_RUN_ARGS ?= --record
 # The top's run has the machine to itself, apart from the scan simulations
 SIGNOFF_TOP_JOBS ?= 12
 
-.PHONY: signoff-group-run signoff-top-run top-flow group-final own-simulations own-checks-flow
+.PHONY: signoff-group-run signoff-top-run top-flow group-final own-simulations own-checks-flow signoff
 
 signoff-group: eco-rdch_group
 	$(MAKE) --no-print-directory signoff-group-run
@@ -209,7 +196,7 @@ own-checks-flow:
 	    CHECKS_PENDING=signoff/pending || echo "own checks" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end own checks on the flow's results)
 
-signoff-1.0:
+signoff:
 	mkdir -p build/signoff
 	rm -f $(SIGNOFF_STATUS) $(SIGNOFF_TIMES)
 	@$(call SIGNOFF_STAMP,start partition flow)
@@ -222,5 +209,5 @@ signoff-1.0:
 	$(MAKE) --no-print-directory checks CHECKS_TARGETS=check-ir-sum CHECKS_PENDING=signoff/pending || echo "own check IR sum" >> $(SIGNOFF_STATUS)
 	@$(call SIGNOFF_STAMP,end IR sum)
 	@cat $(SIGNOFF_TIMES)
-	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff-1.0: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
-	@echo "make signoff-1.0: every level of release 1.0 passed"
+	@if [ -s $(SIGNOFF_STATUS) ]; then echo "make signoff: missed:"; cat $(SIGNOFF_STATUS); exit 1; fi
+	@echo "make signoff: every level passed"

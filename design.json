@@ -95,7 +95,7 @@
       "+test=workload",
       "+test=core_reset",
       "+test=axi_reset",
-      "+test=adc_reset +groups=01",
+      "+test=adc_reset +groups=03",
       "+test=adc_reset +groups=32",
       "+test=fmt_reset",
       "+test=stall",

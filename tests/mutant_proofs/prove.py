@@ -21,14 +21,18 @@ Each proof also runs a control: a nearby change that does matter, which the
 same miter or property must refute, so that no proof can pass by proving
 nothing.
 
-The survivors of the draws (signoff 1.6d, at commit 1f3828f) and their answers:
+The survivors of the draws (signoff 1.6d) and their answers. The top's
+numbers are those of the draw on the RTL with the converter reset's running
+counts; the proof names keep the numbers of the earlier draw.
 
-  rdch_top 13     proof top13_sequencer_skipped
+  rdch_top 4      bench run adc_reset +groups=03: a 400 ns reset of converter 3
+  rdch_top 14     proof top13_sequencer_skipped
   rdch_top 91     proof top91_deskew_write_address
   rdch_top 95     proof top95_frame_shift, with the lemmas interp_ignores_sample_in_reset
                   and equalizer_reads_z_with_baud
   rdch_top 107    bench run registers: 25 turnarounds at every frame phase, then
-                  both coefficient sets read back
+                  both coefficient sets read back (a survivor of the draw at
+                  commit 1f3828f, caught since)
   rdch_group 20   bench run stall: clk_core stopped for three converter words
   rdch_group 29   proof group29_pending_data, with the lemmas sequencer_request_data
                   and equalizer_reads_coef_data_with_load
@@ -255,7 +259,7 @@ def equalizer_wrapper(connect, body=""):
 PROOFS = [
     {
         "name": "top13_sequencer_skipped",
-        "mutant": "rdch_top mutant 13 (all): rtl/rdch_coef_sequencer.v:142, "
+        "mutant": "rdch_top mutant 14 (all): rtl/rdch_coef_sequencer.v:142, "
                   "u_coef_store.g_sequencer[1].u_sequencer.skipped_flag stuck at 0 in "
                   "'if (response_error) begin'",
         "why": "skipped_flag is set only on the edge that returns the sequencer to STATE_IDLE and "

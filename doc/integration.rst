@@ -7,11 +7,11 @@ SRAM. You instantiate it alone and connect the ports listed in the interface
 document. The die is 586.87 by 151.2 um in ASAP7, with signals routed to M7 and
 power on M8 and M9.
 
-Release 1.0 (commit 829f595) passed signoff and its release bars at both
-levels in run r15, and again in run r16, which rebuilt it from an empty build
-folder with the same figures. Each table names the run whose figures it gives.
-The remaining figures are in the run records and the README's table of
-targets.
+Release 1.0.1 passed signoff and its release bars at both levels in run
+r21. Its partition is release 1.0's, whose figures r21 repeats, and its top
+was laid out again for two mends of the top's RTL. Each table names the run
+whose figures it gives. The remaining figures are in the run records and the
+README's table of targets.
 Every figure that involves the deskew SRAMs rests on their abstract views and
 is an estimate.
 
@@ -92,7 +92,7 @@ define them at their pins on one time base, with nothing between their edges
 beyond the common uncertainty (27 ps setup, 8 ps hold). You must therefore
 deliver the two clocks to the pins with their rising edges aligned, and balance
 their chip trees to each other. Inside the block, ``aclk`` is delayed at its
-root by a chain of buffers (12 in r16) until its registers' mean arrival is
+root by a chain of buffers (12 in r21) until its registers' mean arrival is
 close to that of the top's ``clk_core`` registers, because the tree builder
 balances each clock alone.
 
@@ -110,16 +110,16 @@ registers, as ``signoff`` reports it.
 =========== ==================================== ========= ========= ========= =====
 clock       registers, from                      SS        TT        FF        run
 =========== ==================================== ========= ========= ========= =====
-clk_core    top's own, from the top pin          421.7 ps  312.8 ps  250.6 ps  r16
-aclk        top's own, from the top pin          430.2 ps  318.1 ps  252.0 ps  r16
-fmt_clk     top's own, from the top pin          236.7 ps  182.7 ps  152.1 ps  r16
-clk_core    partition's, from the partition pin  238.8 ps  177.5 ps  142.4 ps  r16
-adc_clk     partition's, from the partition pin  119.4 ps  88.9 ps   71.7 ps   r16
+clk_core    top's own, from the top pin          424.5 ps  314.7 ps  251.8 ps  r21
+aclk        top's own, from the top pin          431.8 ps  319.5 ps  253.5 ps  r21
+fmt_clk     top's own, from the top pin          250.5 ps  192.9 ps  160.2 ps  r21
+clk_core    partition's, from the partition pin  238.8 ps  177.5 ps  142.4 ps  r21
+adc_clk     partition's, from the partition pin  119.4 ps  88.9 ps   71.7 ps   r21
 =========== ==================================== ========= ========= ========= =====
 
 From the top's ``clk_core`` pin, the latest arrival at any register, those in
-the partitions included, is 522.4 ps at SS, and the skew through the hierarchy
-is 86.4 ps (r16, against limits of 595 ps and 100 ps).
+the partitions included, is 523.4 ps at SS, and the skew through the hierarchy
+is 87.8 ps (r21, against limits of 595 ps and 100 ps).
 
 Modes and scan
 --------------
@@ -138,15 +138,15 @@ out chain ``k`` of partition ``g`` as its chain ``5g+k``.
 =========================== ============ ===================================== =====
 chains                      clock        flops per chain                       run
 =========================== ============ ===================================== =====
-5g, 5g+1, 5g+2, 5g+3        clk_core     1,080, 1,081, 1,081, 1,081            r16
-5g+4                        adc_clkg     633                                   r16
-20, 21                      clk_core     2,046, 2,047                          r16
-22                          aclk         531                                   r16
-23                          fmt_clk      601                                   r16
+5g, 5g+1, 5g+2, 5g+3        clk_core     1,080, 1,081, 1,081, 1,081            r21
+5g+4                        adc_clkg     633                                   r21
+20, 21                      clk_core     2,046, 2,047                          r21
+22                          aclk         531                                   r21
+23                          fmt_clk      601                                   r21
 =========================== ============ ===================================== =====
 
 The 24 chains hold 25,049 flops, and the scan shift simulation of the routed
-r16 top passed all of them. Chains are stitched by location after placement,
+r21 top passed all of them. Chains are stitched by location after placement,
 and their lengths change from run to run. Each link runs from a flop's ``QN``
 to the next flop's ``SI``, and a bit leaves ``scan_out`` inverted once for each
 flop it passed. The reset synchronizers stay out of scan: four flops in each
@@ -180,7 +180,7 @@ synchronizer within one cycle of its receiving clock: 888.9 ps for
 
 Both modes assume that a ``BUFx4_ASAP7_75t_L`` drives each input, clock pins
 included, and that each output drives 10 fF. No port meets logic without a
-buffer between (r16).
+buffer between (r21).
 
 Pins are 0.024 by 0.240 um on M5, on the M5 track grid, along the north and
 south edges.
@@ -230,11 +230,11 @@ glitch power is left out.
 =============================== ========== ========= =============================
 part                            power      current   run
 =============================== ========== ========= =============================
-one partition                   23.97 mW   34.2 mA   r16
-four partitions                 95.88 mW   137.0 mA  r16
-top's own cells                 16.29 mW   23.3 mA   r16
-nine SRAMs (estimate)           30.72 mW   43.9 mA   r16
-whole block                     142.89 mW  204.1 mA  r16
+one partition                   23.97 mW   34.2 mA   r21
+four partitions                 95.88 mW   137.0 mA  r21
+top's own cells                 16.21 mW   23.2 mA   r21
+nine SRAMs (estimate)           30.72 mW   43.9 mA   r21
+whole block                     142.81 mW  204.0 mA  r21
 =============================== ========== ========= =============================
 
 The SRAMs count with 3 mW each, as the specification sets for the drop
@@ -249,11 +249,11 @@ centre.
 =========== ====== ======== ======== ========================= =====
 level       share  VDD      VSS      worst at                  run
 =========== ====== ======== ======== ========================= =====
-partition   1%     0.59%    0.61%    the south-east corner     r16
-top         2%     0.92%    0.90%    the coefficient SRAM      r16
+partition   1%     0.59%    0.61%    the south-east corner     r21
+top         2%     0.92%    0.90%    the coefficient SRAM      r21
 =========== ====== ======== ======== ========================= =====
 
-Added up, the two levels drop 1.51% on ``VDD`` and 1.51% on ``VSS`` (r16,
+Added up, the two levels drop 1.51% on ``VDD`` and 1.51% on ``VSS`` (r21,
 by the own check that adds them). Your own drop to the M9 straps comes on top
 of that.
 
@@ -362,19 +362,19 @@ Open items
 ----------
 
 None of the specification's targets is open at either level: both levels pass
-``signoff`` with ``--release`` (r15, and again in r16 from an empty build
-folder), and flat timing (hold +9.3 ps at FF), the hierarchy skew (86.4 ps at
-SS, limit 100) and the other own checks pass. What remains is listed under
+``signoff`` with ``--release`` (r21), and flat timing (hold +6.3 ps at FF),
+the hierarchy skew (87.8 ps at SS, limit 100) and the other own checks pass. What remains is listed under
 Known limitations, and:
 
 * The partitions' clock pins spread after routing. At SS, ``u_group0`` to
-  ``u_group3`` are clocked at 267.1, 230.7, 225.6 and 257.8 ps from the top
-  pin, so the outer partitions' registers run about 35 ps late, and this is
-  most of the 86.4 ps hierarchy skew. Part of the spread is left by the clock
+  ``u_group3`` are clocked at 268.0, 228.2, 227.8 and 250.6 ps from the top
+  pin (r21), so the outer partitions' registers run 23 to 40 ps late, and
+  this is most of the 87.8 ps hierarchy skew. Part of the spread is left by the clock
   balance after the tree is built, because it adds whole BUFx4 delays of
   about 40 ps and stops within half of one (9 to 13 ps on placement
-  parasitics). The rest comes from the outer partitions' feeds, two M4 runs
-  of about 75 um each. Extracted, they carry 0.22 to 0.24 fF/um against the
+  parasitics, 10.9 and 12.2 ps in r21). The rest comes from the outer
+  partitions' feeds, two M4 runs of about 75 um each. As measured on r16's
+  layout, extracted, they carry 0.22 to 0.24 fF/um against the
   0.17 fF/um that the balance step estimates, and the slew at the pin buffer
   is 71 ps instead of 38 ps, which adds about 25 ps. Balancing on global-route
   parasitics with a finer delay cell would remove most of it.

@@ -32,6 +32,8 @@ r18   rdch_group   signoff    see r18      0          see r18  0        0       
 r19   rdch_group   signoff    -1.8 ps      -1.8 ps    +16.5 ps 0        0       see r19
 r19   rdch_top     signoff    see r19      0          see r19  0        see r19 see r19
 r20   rdch_group   ECO route  +16.0 ps     see r20    +16.8 ps 0        0       see r20
+r21   rdch_group   release    +25.6 ps     0          +17.6 ps 0        0       5,478 um2
+r21   rdch_top     release    +59.1 ps     0          +6.3 ps  0        0       see r21
 ===== ============ ========== ============ ========== ======== ======== ======= ==========
 
 The top's area counts its own cells, SRAMs and partition footprints, by the
@@ -86,3 +88,9 @@ r16 rebuilds both levels from an empty build folder with one ``make signoff``
 on a clean checkout, in 2 h 37 min on a new machine. Both levels pass signoff
 and the release bars, every own check passes, and every figure repeats r14 and
 r15.
+
+r21 is release 1.0.1: the top is laid out again for two mends of its RTL
+(the counts of a group in converter reset run on, and its lock bit reads 0),
+on release 1.0's partition, rebuilt from an empty build folder with the same
+figures. Both levels pass signoff and the release bars, and every own check
+passes. Release 1.1's ECO is left out of the build from here on.

@@ -38,16 +38,16 @@ rdch_group_acquisition,wire_length_um,130981
 rdch_top,bench_cycles,21074
 rdch_top,bench_track_msps,135.007
 rdch_top,bench_traffic_end_ns,13022
-rdch_top,cell_area_um2,4865.07
+rdch_top,cell_area_um2,4937.98
 rdch_top,core_area_um2,87712.1
 rdch_top,die_area_um2,88734.7
 rdch_top,excepted_endpoints,184
 rdch_top,exceptions,22
-rdch_top,hold_slack_ns,0.009323
+rdch_top,hold_slack_ns,0.006265
 rdch_top,max_delays_ns,16.6737
 rdch_top,period_ns,0.8889
-rdch_top,power_mw,142.891
-rdch_top,setup_slack_ns,0.061326
-rdch_top,synth_cells,33254
+rdch_top,power_mw,142.808
+rdch_top,setup_slack_ns,0.059099
+rdch_top,synth_cells,33220
 rdch_top,timed_endpoints,25436
-rdch_top,wire_length_um,335832
+rdch_top,wire_length_um,340112

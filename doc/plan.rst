@@ -459,7 +459,8 @@ row is not written. The join row register tells you where its data starts.
 When a group's converter is in reset, its tracks are treated as disabled and
 the group's alignment-lost flag is set. After the reset its rows are back
 within 16 rows of their place, whatever the length of the reset, and its
-tracks join again by the rules above.
+tracks join again by the rules above. After a converter reset the join rows
+of a group's tracks can differ, while their lanes stay aligned.
 
 A restart renumbers the rows. It happens when a track is enabled while no
 track has joined (a converter leaving reset counts as enabling its tracks, and

@@ -648,9 +648,10 @@
 
   // adc_reset: each converter reset alone, short then long
 
-  // Test a next row of track 8g against the join rows of group g. Track 8g+t joins
-  // at that row plus its offset less the offset of track 8g, or one row lower when
-  // the converter reset cut its frame. A track whose row lay below WL holds the
+  // Test a next row of track 8g against the join rows of group g. The check asks
+  // track 8g+t to join at that row plus its offset less the offset of track 8g, or
+  // one row lower when the converter reset cut its frame. The plan's join rule also
+  // lets it join one row higher, which this check fails. A track whose row lay below WL holds the
   // level, so all such tracks join at the one level that they hold, which is no
   // higher than the level read once the join was seen.
   function automatic bit joins_fit(input int group, input int join_rows [8], input int join_levels [8],

@@ -102,12 +102,18 @@ Known limitations of the function, in the integration notes:
 - Acquisition from reset: 42 of the 64 start phases of the model's survey
   lock, and the others settle in a false lock that only a core reset clears.
   The release 1.1 patch that answers it is not laid out (see Status).
-- The testbench's join-row check does not hold for a reset of converter 1
-  with one converter edge inside (7.4 ns): track 11 joins one row above the
-  one advance that fits the group's other seven tracks. A probe run with
-  `+test=adc_reset +groups=12` showed it on release 1.0's RTL and on 1.0.1's
-  alike. Its cause is not analysed, and the bench's two `adc_reset` runs
-  (`+groups=03` and `+groups=32`) do not include that case.
+
+Open items of the testbench:
+
+- The `adc_reset` runs compare the lanes of the rows before each converter
+  reset, not those of the reset group's rows after it; its return is judged
+  from its join rows, its place and the rows that keep coming.
+- The join-row check asks every track of the group that joins above the level
+  to join at the row of one equal advance of the group's counts, or one row
+  lower. The plan's join rule also lets such a track join one row higher, and
+  a run with `+test=adc_reset +groups=12` fails the check so: after a 7.4 ns
+  reset of converter 1, track 11 joins at row 155, one above that advance. No
+  run in the bench's list covers that case.
 
 Open items of the layout:
 
